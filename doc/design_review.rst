@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work started, against the requirements
+alone, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each fault below came with a failing case.
+The specification carries every fix marked as made. The last column names the
+testbench run (``+test=NAME``) or the layout run that covers the finding. A
+run record in the runs folder gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - After a core reset the datapath enable is 0 and each partition's only
+       gate closes, taking the held registers and the update synchronizer
+       with it, so a ring update can never wake the block.
+     - serious
+     - Made. Three gated branches and a free one at each level. The held
+       registers have their own gate, opened by the load flag, and the
+       synchronizers, reset synchronizers, crossing control and gate enables
+       are on the free branch.
+     - ``+test=core_reset``
+   * - Separate ``ring_update`` synchronizers let partition 0 switch at
+       crossing M and partition 1 at M+1. A calibrator switches constants
+       halfway through a four-cycle crossing, and a lane count cut from 7 to
+       4 sends cells chosen for 14 places on 4 lanes.
+     - serious
+     - Made. One synchronizer in crossing control, a load flag carried with
+       ``crossing_start``, each unit loading between its last use for crossing
+       M and its first use for M+1, and the lane count carried with each
+       crossing to the frame unit.
+     - ``+test=ring_update``
+   * - Disabling stops the lane registers with ``lane_strobe`` high, and
+       enabling sends frames from stale buffer words and cutoffs.
+     - serious
+     - Made. Zeros and no strobe from the next lane load, the gates closing
+       one crossing later, valid bits cleared while disabled, and no strobe
+       until the first crossing taken reaches the lanes.
+     - ``+test=enable``
+   * - With one strobe missing, six cutoffs wait in a five-deep queue when
+       crossing N is read, one is lost, and later frames take a neighbour's
+       cutoff until reset.
+     - serious
+     - Made. An eight-entry cutoff table at the crossing index modulo 8, with
+       a valid bit, and an empty flagged frame when an entry is missing.
+     - ``+test=mixed`` (gaps between strobes)
+   * - With buffer words at the crossing number modulo 64, a counter reset
+       after crossing 3563 makes the next reads take words 44 crossings old.
+     - serious
+     - Made. Buffer address, tag and cutoff table follow a free-running
+       crossing index that only a core reset clears. The crossing number only
+       labels the header.
+     - ``+test=counter_reset``
+   * - With ``crossing_start`` two cycles after the strobe and the read in
+       N+7, the pack ends at the lane load, and the write and the read both
+       need the first cycle of a single-port macro.
+     - serious
+     - Made. ``crossing_start`` one register after the strobe, the write in
+       the third cycle of the next crossing, the read in the second cycle of
+       N+6, pack in N+7, merges in N+8 and lanes at the edge after strobe N+9
+       is accepted. The specification proves each step for any mix of
+       lengths.
+     - Specification, section Why the phases hold; ``+test=mixed``,
+       ``+test=workload``
+   * - At cutoff 0 a selector that takes the first ``R_p`` cells of the bin
+       packs zero-code cells. With three candidates and B = 14 the real cells
+       are lost.
+     - serious
+     - Made. The selector uses the histogram's candidate test, so a zero code
+       is never packed.
+     - ``+test=sparse``
+   * - A workload with a strobe every third cycle never gives four-cycle
+       crossings, a deep cutoff table or cutoff 0, so the latency figure rests
+       on one pattern.
+     - serious
+     - Made. The workload adds a stretch of the real pattern (17 four-cycle
+       crossings in every 40) and measures every frame. Other runs cover the
+       rest.
+     - ``+test=workload``, ``+test=mixed``, ``+test=sparse``,
+       ``+test=buffer_fill``
+   * - Three macro columns side by side with pins towards the logic leave
+       eight of twelve macros facing another macro's back across 12 um, which
+       holds 53 tracks for 138 nets and no rows.
+     - serious
+     - Made. Column A facing inwards at the outer edge, a channel of at least
+       50 um with rows, column B facing A and column C back to back with B.
+     - Partition floorplan and first global route
+   * - The cell limits (34,000 and 32,000, with 1.5 times allowed) admit three
+       times each level's estimate.
+     - serious
+     - None. The limit is a ceiling for synthesis settings. The area is held
+       by the floorplan's utilization and the die, and the measured count is
+       reported against the estimate.
+     - First synthesis, in the README's table
+   * - A flipped bit can move a cell into a higher bin, so a partition packs
+       more cells than it has places.
+     - minor
+     - Made. A cell whose parity fails is never packed, and the header's
+       buffer error bit is set.
+     - Not testable at the ports, since the testbench cannot flip a stored
+       bit. Listed as untested.
+   * - ``ring_rst_n`` just after an update lets held registers copy clearing
+       shift stages.
+     - minor
+     - Made. The core domain drops a pending load when it sees the ring
+       reset, and the interface page gives the wait.
+     - ``+test=ring_reset``
+   * - Lane count 0 gives a negative budget.
+     - minor
+     - Made. 0 is read as 1.
+     - ``+test=lanes``
+   * - Shift stages and reset synchronizers hold scan data when ``scan_mode``
+       falls.
+     - minor
+     - Made. Both resets are asserted while ``scan_mode`` falls, and the ring
+       is loaded in full before the next update.
+     - Scan shift simulation
+   * - A bit-by-bit vote of four headers gives, on a 2:2 tie in every bit, a
+       value that no link sent.
+     - minor
+     - Made. A word vote needing three of four links, and three of four
+       partitions at the top.
+     - ``+test=ties``
+   * - The first cycle of crossing N+9 is not reachable, because the top sees
+       strobe N+9 only in that cycle.
+     - minor
+     - Made. The lanes load at the edge after strobe N+9 is accepted.
+     - Every run checks the lane timing.
+   * - Metal5 straps run along the turned macros' Metal4 supply bars, since
+       both are horizontal.
+     - minor
+     - Made. Metal5 straps drawn exactly over the bars from each macro's
+       origin, joined to TopMetal1.
+     - Partition power grid
+   * - No rows are left for the top's link port buffers.
+     - minor
+     - Made. A south margin of about 25 um with rows.
+     - Top floorplan
+   * - The top's ``ring_*`` port budget also matches ``ring_clk`` and
+       ``ring_rst_n``.
+     - minor
+     - None. A clock source and a port without an input delay (the
+       asynchronous reset) are not held to port budgets.
+     - Top constraints, early sign-off
+   * - A grid fed over all its top straps shows little drop, so the IR split
+       passes by construction.
+     - minor
+     - Made. The top's IR sources are the ends of its TopMetal2 straps on the
+       west and east edges, where chip integration feeds the block.
+     - Top IR analysis
