@@ -232,9 +232,11 @@ crossings whatever the crossing lengths.
    * - cutoff entry stored at index modulo 8
      - buffer
      - ``s(N) + 12``
-   * - buffer read of N (read slot: second cycle of N+6)
+   * - buffer read of N (read slot: second cycle of N+6), cutoff entry of N
+       taken from the table
      - buffer
-     - macro at ``t(N+6) + 2``, read register at ``t(N+6) + 3``
+     - macro at ``t(N+6) + 2``, read register and entry register at
+       ``t(N+6) + 3``
    * - selection: compare, parity, tie rank
      - selector
      - ``t(N+7) + 1``
@@ -277,9 +279,11 @@ is written again by crossing N+64, long after.
 overwritten at ``t(N+7) + 3``, after the selector's first stage at
 ``t(N+7) + 1``.
 
-*Cutoff table.* The entry of N is written at ``s(N) + 12 <= t(N+6)`` and read
-at ``t(N+7)``. The next entry in the same place, N+8's, is written at
-``s(N+8) + 12``, after that read.
+*Cutoff table.* The entry of N is written at ``s(N) + 12 <= t(N+6)`` and
+copied into the entry register at ``t(N+6) + 3``, beside the word it belongs
+to. The next entry in the same place, N+8's, is written at ``s(N+8) + 12``,
+after that read. The entry register, like the read register, is overwritten
+at ``t(N+7) + 3``, after the selector's first stage.
 
 *Top.* The packed list of N is loaded at ``s(N+7) + 3`` and read by the pair
 merge at ``s(N+8) + 1 >= s(N+7) + 4``. It is overwritten at ``s(N+8) + 3``. The
@@ -353,10 +357,14 @@ inactive, and ``A_DLY`` is tied high.
 
 The cutoff table has eight entries (bin, allowance, valid) at the crossing
 index modulo 8. An entry is made valid when written and cleared when read.
+Reading it into a register with the word keeps the table's multiplexer out of
+the selector's first stage.
 
 The macro reads in 5.2 to 5.4 ns at the slow corner, about 5.6 ns with the 5%
 derate, so the read register sits at the ``A_DOUT`` pins with no logic between.
-Its ``A_DIN`` and ``A_ADDR`` need up to 1.05 ns of hold at the slow corner, so
+The read register's clock has its own gate, opened one cycle after each read,
+in place of a load enable that would put a multiplexer on that path. Its
+``A_DIN`` and ``A_ADDR`` need up to 1.05 ns of hold at the slow corner, so
 the write-data and address registers drive the pins directly and the flow
 adds the hold delay.
 
@@ -407,10 +415,12 @@ At each level ``core_clk`` splits into three gated branches and a free one.
      - held configuration copies
    * - free
      - none
-     - synchronizers, reset synchronizers, crossing control and the gates'
-       enable registers
+     - synchronizers, reset synchronizers, crossing control, the gates'
+       enable registers and the partition's two-stage delay of the load flag
 
-``ring_clk`` has its own small tree in each segment. The shift stages are
+The load flag's delay runs on the free branch because the held copies must
+load while the datapath is off, after a core reset or on the update that
+turns the datapath on. ``ring_clk`` has its own small tree in each segment. The shift stages are
 gated by ``ring_shift``. ``scan_mode`` opens every gate and routes each reset
 straight from its port.
 

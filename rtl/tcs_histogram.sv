@@ -1,0 +1,34 @@
+// Histogram of the 16 codes of one crossing, by bin code[7:3]
+module tcs_histogram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         load,
+  input  logic [127:0] codes,
+  output logic [159:0] hist_bins
+);
+
+  // Bin counts
+  logic [159:0] counts;
+
+  always_comb begin
+    for (int bin = 0; bin < 32; bin++) begin
+      logic [4:0] count;
+      count = '0;
+      for (int slot = 0; slot < 16; slot++) begin
+        logic [7:0] code;
+        code  = codes[8*slot +: 8];
+        count = count + 5'((code != 8'd0) && (code[7:3] == 5'(bin)));
+      end
+      counts[5*bin +: 5] = count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_bins <= '0;
+    end else if (load) begin
+      hist_bins <= counts;
+    end
+  end
+
+endmodule
