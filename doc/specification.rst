@@ -217,7 +217,7 @@ crossings whatever the crossing lengths.
    * - pair histograms
      - pair merge
      - ``s(N) + 7``
-   * - total histogram
+   * - total histogram, summed over windows of four bins
      - cutoff
      - ``s(N) + 8``
    * - suffix sums
@@ -386,9 +386,12 @@ the odd one, where ``T`` is the even partition's count in bin ``c``. It
 concatenates the packed lists, the even partition's first, into a pair list of
 up to 14 cells with 5-bit pair addresses.
 
-The cutoff unit adds the pair histograms (7-bit bins), forms the suffix sums,
-finds ``c`` and ``R = B - S(c+1)`` for the budget of the held lane count, and
-gives the west pair ``R`` and the east pair ``max(0, R - T_west)``.
+The cutoff unit adds the pair histograms and, in the same stage, sums them
+over windows of four bins. The sums saturate at 15, which is exact because
+the budget is at most 14 and only comparisons with it matter. This splits the
+suffix sum evenly over two stages. The unit then finds ``c`` and ``R = B -
+S(c+1)`` for the budget of the held lane count, and gives the west pair ``R``
+and the east pair ``max(0, R - T_west)``.
 
 The frame unit merges the two pair lists into 14 cells with 6-bit addresses,
 and builds the header from the header table, which holds each crossing's
