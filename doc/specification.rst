@@ -81,6 +81,17 @@ crossing.
      - ``tcs_ring_segment``
      - shift stages on ``ring_clk``, held copies on ``core_clk``
 
+The calibrator has ``CAL_LANES`` lanes, 12 here. Slots 0 to 11 enter the
+lanes in the first cycle after routing and slots 12 to 15 in the second. Each
+lane multiplies the mantissa (``m``, or ``8 + m``) by the constant, a 4 by 11
+bit product, and applies the exponent's shift in the encoder, which gives the
+same result as expanding first at a fraction of the adder width. The count
+was set once from the first synthesis of the partition, which gave 14,219
+cells with 8 lanes and 15,701 with 12. Twelve comes nearest the planned
+17,000, and the planned size of a partition is 15,700 cells from here on.
+Fewer than 8 lanes would need a third group and move the histogram a cycle
+later, which the write slot cannot take in a three-cycle crossing.
+
 The top holds crossing control (``tcs_crossing``), two pair merges
 (``tcs_pair``, west for partitions 0 and 1, east for 2 and 3), the cutoff unit
 (``tcs_cutoff``), the frame unit (``tcs_frame``) and its own ring segment.

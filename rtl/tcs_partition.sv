@@ -32,7 +32,7 @@ module tcs_partition (
   output logic [3:0]   scan_out
 );
 
-  localparam int CAL_LANES = 8;
+  localparam int CAL_LANES = 12;
 
   // Resets
   logic core_reset_n;
