@@ -482,3 +482,102 @@ Every flip-flop becomes a scan flip-flop after the floorplan. The chains are
 stitched by location after the first global placement: in each partition and at
 the top, three ``core_clk`` chains and one ``ring_clk`` chain, 20 in all. No
 chain ends on a synchronizer's first stage.
+
+Partition port budgets
+----------------------
+
+The partition is timed on its own, so each of its ports needs a delay that
+stands for the part of the path that lies in the top. We take each budget from
+the top's port budgets and the floorplan, so that the top's share and the
+partition's share of every path add up to no more than one clock period. Every
+delay counts from the mean clock arrival at the registers, as the top's port
+budgets do, and every minimum delay is 0, so each level covers its own hold
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Partition (func)
+     - Top's share
+     - Partition's share
+   * - ``link_data``
+     - ``core_clk``
+     - 3.0 ns in
+     - 2.6 ns outside, 0.4 ns for the port buffer and wire
+     - 4.05 ns to the link register
+   * - ``crossing_start``, ``crossing_index``, ``config_load``,
+       ``datapath_enable``, ``cutoff_*``
+     - ``core_clk``
+     - 3.5 ns in
+     - 3.5 ns from the top register
+     - 3.55 ns
+   * - ``hist_*``, ``packed_*``
+     - ``core_clk``
+     - 3.5 ns out
+     - 3.5 ns to the pair merge registers
+     - 3.55 ns from the register
+   * - ``ring_in``, ``ring_shift``
+     - ``ring_clk``
+     - 30 ns in
+     -
+     - 19.75 ns
+   * - ``ring_out``
+     - ``ring_clk``
+     - 25 ns out
+     -
+     - 24.75 ns
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 3.5 ns in and out
+     - 1.0 ns outside, 2.5 ns for the wire from the east edge
+     - 3.55 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     -
+     - 3.5 ns to the synchronizers
+     - the rest of one core cycle from the west pins
+     -
+
+The partition's share is the period less the budget and the 0.25 ns setup
+uncertainty.
+
+The links enter the top on its south edge directly below the partition's own
+link pins. The top adds only a port buffer and about 25 um of wire, for which
+we allow 0.4 ns on top of the top's 2.6 ns, so the partition sees 3.0 ns.
+
+Crossing control sits at the west end of the top strip, and
+``crossing_start`` has to reach partition 3 at the east end, about 3.5 mm
+away, in the same cycle. We give the top 3.5 ns for the register and the
+buffered wire and leave the partition 3.55 ns. The enable and the cutoff
+entries come from registers nearer the partitions and take the same budget.
+The histograms and packed lists go the other way, to the pair merges above the
+channels between partitions 0 and 1 and between 2 and 3. The top spends its
+3.5 ns on the wire and on the adders or the list merge before its register.
+
+The ring runs straight from one partition's ``ring_out`` to the next one's
+``ring_in``. For such a link the output budget of the sender and the input
+budget of the receiver must add up to at least the ring period plus the wire
+between them, because each side only knows its own budget. With 25 ns out and
+30 ns in they add up to 55 ns, which leaves 5 ns for the wire across a
+channel. The same 30 ns in also covers partition 0, which the top feeds from
+its 25 ns ``ring_in`` port through 5 ns of buffer and wire. Both shares are
+far more than a shift stage needs.
+
+In shift mode the top holds every port to 10 ns of the 40 ns period. The
+partition holds every pin to 15 ns, which leaves the top 5 ns for the wires
+between its ports and the partitions.
+
+In functional mode the scan ports carry nothing, but once the chains are
+stitched they sit on register pins, so we give them the budget of the other
+ports that face the top. The top's scan ports are on its east edge, and its
+chain to partition 0 crosses the whole die. A top budget of 1.0 ns leaves
+2.5 ns for that wire.
+
+Both resets are asserted asynchronously and released by a synchronizer in
+their own domain, and ``ring_update`` is seen only through the synchronizer
+in crossing control. They have no clock at the ports, only a bound of one
+core cycle from the top's west pins to every synchronizer. The partition
+takes 3.5 ns of that from its own pins. One cycle keeps a ring update within
+the one-crossing uncertainty that the interface allows and lets the core
+domain see a ring reset within three cycles.

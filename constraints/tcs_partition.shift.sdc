@@ -1,0 +1,55 @@
+# tcs_partition, scan shift mode
+
+# Clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Mode
+# Held by mode: the tester holds scan_mode and scan_en high while the chains
+# shift. Capture cycles are not timed here.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Every pin is held to 15 ns, which leaves the top 5 ns past its own 10 ns
+# port budget for the wires to the partitions.
+
+# core_clk: data ports, the core reset and chains 0 to 2
+# With scan_mode high the core reset goes straight to every core register, so
+# it is timed here like any other input.
+set core_inputs [get_ports {link_data* crossing_start crossing_index* config_load datapath_enable cutoff_* core_rst_n scan_in[0] scan_in[1] scan_in[2]}]
+set core_outputs [get_ports {hist_* packed_* scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core -max 15.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 15.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# ring_clk: ring ports, the ring reset and chain 3
+set ring_inputs [get_ports {ring_in ring_shift ring_rst_n scan_in[3]}]
+set ring_outputs [get_ports {ring_out scan_out[3]}]
+set_input_delay {*}$ring -max 15.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 15.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Crossing ring_clk to core_clk
+# Every chain keeps to one clock, and with scan_en high no register takes its
+# functional input, so no shift path crosses between the clocks. The
+# functional paths keep a bound of one shift period and no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -1,0 +1,432 @@
+# Holds a placed level and its layout settings to the floorplan and scan targets
+
+set level $::env(LEVEL)
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+source $::env(SETTINGS)
+
+read_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+if {$level eq "tcs_top"} {
+  read_lef $::env(PARTITION_VIEWS)/tcs_partition.lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set results {}
+set failures 0
+
+proc microns {value} {
+  return [expr {double($value) / $::units}]
+}
+
+proc result {ok item detail} {
+  lappend ::results [format "%-4s %-34s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found]
+}
+
+# Side of the instance that its signal pins face
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    incr count
+  }
+  set dx [expr {($sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0) / [$box getDX]}]
+  set dy [expr {($sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0) / [$box getDY]}]
+  if {abs($dx) > abs($dy)} {
+    return [expr {$dx > 0 ? "east" : "west"}]
+  }
+  return [expr {$dy > 0 ? "north" : "south"}]
+}
+
+# Edge of the die that a port's pin lies on
+proc port_edge {bterm} {
+  set die [$::block getDieArea]
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+
+proc port_x {bterm} {
+  set box [$bterm getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc bus_bit {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> bit]} {
+    return $bit
+  }
+  return -1
+}
+
+proc layer_index {name} {
+  return [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} $name]
+}
+
+# Utilization: cells and macros over the core
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+
+# Keep-outs: no cell within a macro's halo
+set halo [expr {$level eq "tcs_partition" ? $macro_halo : $partition_halo}]
+set halo_dbu [expr {round($halo * $units) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro [macros] {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
+        [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] "keep-out $halo um around macros" "$intruders cells inside"
+
+# Routing layers from the settings
+set top_signal_layer [lindex [split $signal_layers -] 1]
+result [expr {$top_signal_layer eq "TopMetal1"}] "top signal layer" $top_signal_layer
+
+if {$level eq "tcs_partition"} {
+
+  result [expr {abs($core_utilization - 52.0) < 1e-6}] "utilization setting 52%" $core_utilization
+  result [expr {abs($utilization - 52.0) <= 2.0}] "utilization 52 +-2 %" [format %.1f $utilization]
+  result [expr {$top_strap_layer eq "TopMetal1"}] "supply pins on TopMetal1" $top_strap_layer
+
+  # SRAM columns
+  set srams [lmap inst [macros] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_64x64_c2_bm_bist"} continue
+    set inst
+  }]
+  result [expr {[llength $srams] == 3}] "three SRAM macros" [llength $srams]
+  if {[llength $srams] == 3} {
+    lassign $srams column_a column_b column_c
+    set turned 1
+    foreach inst $srams {
+      if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+        set turned 0
+      }
+    }
+    result $turned "SRAMs turned a quarter" [lmap inst $srams {$inst getOrient}]
+    set faces [lmap inst $srams {pin_side $inst}]
+    result [expr {$faces eq {east west east}}] "pins of A, B, C face E, W, E" $faces
+    set box_a [$column_a getBBox]
+    set box_b [$column_b getBBox]
+    set box_c [$column_c getBBox]
+    result [expr {[$box_a xMin] == [$core xMin]}] "column A on the west core edge" \
+      [format "%.2f" [microns [$box_a xMin]]]
+    set channel [microns [expr {[$box_b xMin] - [$box_a xMax]}]]
+    result [expr {$channel >= 50.0}] "channel A to B at least 50 um" [format %.2f $channel]
+    set back [microns [expr {[$box_c xMin] - [$box_b xMax]}]]
+    result [expr {$back >= 0.0 && $back <= 2 * $macro_halo}] "B and C back to back" [format %.2f $back]
+    set aligned [expr {[$box_a yMin] == [$box_b yMin] && [$box_b yMin] == [$box_c yMin]}]
+    set top_gap [microns [expr {[$core yMax] - [$box_a yMax]}]]
+    result [expr {$aligned && $top_gap < 10.0}] "columns side by side at the top" \
+      [format "top %.2f um below the core edge" $top_gap]
+  }
+
+  # Pins: links south in bit order, the rest north, buses on the east half
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set misplaced {}
+  set previous -1e9
+  set ordered 1
+  foreach bterm [lsort -dictionary -command {apply {{a b} {
+      expr {[bus_bit [$a getName]] - [bus_bit [$b getName]]}}}} [$block getBTerms]] {
+    set name [$bterm getName]
+    set edge [port_edge $bterm]
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[string match link_data* $name]} {
+      if {$edge ne "south"} {
+        lappend misplaced "$name $edge"
+      }
+      set x [port_x $bterm]
+      if {$x <= $previous} {
+        set ordered 0
+      }
+      set previous $x
+    } elseif {$edge ne "north"} {
+      lappend misplaced "$name $edge"
+    } elseif {[regexp {^(hist_|packed_|cutoff_)} $name]} {
+      set box [$bterm getBBox]
+      if {[$box xMin] < $middle} {
+        lappend misplaced "$name west half"
+      }
+    }
+  }
+  result [expr {[llength $misplaced] == 0}] "pin sides" [lrange $misplaced 0 4]
+  result $ordered "links in bit order from the west" ""
+
+} else {
+
+  # Outline and partition row
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  result [expr {abs($aspect - 2.5) < 1e-3}] "outline 5:2" [format %.4f $aspect]
+  set partitions [macros]
+  result [expr {[llength $partitions] == 4}] "four partitions" [llength $partitions]
+  set orients [lmap inst $partitions {$inst getOrient}]
+  result [expr {$orients eq {R0 MY R0 MY}}] "0 and 2 as drawn, 1 and 3 mirrored" $orients
+  set widest 0.0
+  set row 1
+  for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set west [[lindex $partitions [expr {$index - 1}]] getBBox]
+    set east [[lindex $partitions $index] getBBox]
+    set widest [expr {max($widest, [microns [expr {[$east xMin] - [$west xMax]}]])}]
+    if {[$east yMin] != [$west yMin]} {
+      set row 0
+    }
+  }
+  result [expr {$widest <= 30.0}] "channels at most 30 um" [format %.2f $widest]
+  set south [microns [expr {[[lindex $partitions 0] getBBox] yMin] - [$die yMin]}]
+  result [expr {$row && $south > 20.0 && $south < 30.0}] "row along the south, margin about 25 um" \
+    [format %.2f $south]
+  result [expr {$supply_layer eq "TopMetal2"}] "supply on TopMetal2" $supply_layer
+
+  # Top signals kept off the partitions on every routing layer
+  set covered {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+      set found 0
+      foreach obstruction [$block getObstructions] {
+        set shape [$obstruction getBBox]
+        if {[[$shape getTechLayer] getName] eq $layer &&
+            [$shape xMin] - [$box xMin] <= 2 * $units && [$box xMax] - [$shape xMax] <= 2 * $units &&
+            [$shape yMin] - [$box yMin] <= 2 * $units && [$box yMax] - [$shape yMax] <= 2 * $units} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend covered "[$inst getName] $layer"
+      }
+    }
+  }
+  result [expr {[llength $covered] == 0}] "routing blockages over partitions" [lrange $covered 0 3]
+
+  # Pins: links below their partition pins, lanes north, ring and strobe
+  # west, scan east
+  set misplaced {}
+  set far 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set edge [port_edge $bterm]
+    switch -glob $name {
+      link_data* {
+        set want south
+        set bit [bus_bit $name]
+        set inst [$block findInst "u_partition_[expr {$bit / 128}]"]
+        set pin_box [[$inst findITerm "link_data\[[expr {$bit % 128}]\]"] getBBox]
+        set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        if {abs($pin_x - [port_x $bterm]) > 1.0} {
+          incr far
+        }
+      }
+      lane_* { set want north }
+      scan_* { set want east }
+      default { set want west }
+    }
+    if {$edge ne $want} {
+      lappend misplaced "$name $edge"
+    }
+  }
+  result [expr {[llength $misplaced] == 0}] "pin sides" [lrange $misplaced 0 4]
+  result [expr {$far == 0}] "links below their partition pins" "$far more than 1 um off"
+}
+
+# Scan chains, traced from each scan_in port through buffers
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[is_buffer $inst]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+# Scan inputs and the scan_out port reached from a net through buffers
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $iterm
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A synchronizer's first stage: its output goes only to the data input of
+# one flop, and its own input comes from no flop of its clock.
+proc first_stage {inst clock} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return 0
+  }
+  foreach driver [[[$inst findITerm D] getNet] getITerms] {
+    if {[$driver isOutputSignal] && [is_scan_flop [$driver getInst]] &&
+        [clock_root [[$driver getInst] findITerm CLK]] eq $clock} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr flops
+  } elseif {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+result [expr {$plain == 0}] "every flop a scan flop" "$plain plain flops"
+
+set chain $scan_first_chain
+set traced 0
+foreach {clock count} $scan_chains {
+  for {set index 0} {$index < $count} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set length 0
+    set clocks {}
+    set problem ""
+    set net [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]
+    while {$problem eq ""} {
+      if {$net eq "NULL"} {
+        set problem "open"
+        break
+      }
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        set problem "[llength $loads] scan loads after $length flops"
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match *BTerm* $load]} {
+        if {[$load getName] ne "scan_out\[$chain\]"} {
+          set problem "ends on [$load getName]"
+        }
+        break
+      }
+      set inst [$load getInst]
+      incr length
+      lappend clocks [clock_root [$inst findITerm CLK]]
+      set last $inst
+      set net [[$inst findITerm Q] getNet]
+      if {$length > $flops} {
+        set problem "loops"
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    if {$problem eq "" && $length > 0 && [first_stage $last $clock]} {
+      set problem "ends on the synchronizer stage [$last getName]"
+    }
+    set ok [expr {$problem eq "" && $length > 0 && $clocks eq [list $clock]}]
+    result $ok "chain $chain on $clock" "$length flops, clocks $clocks $problem"
+    incr traced $length
+    incr chain
+  }
+}
+result [expr {$traced == $flops}] "chains hold every scan flop" "$traced of $flops"
+
+set report [open $::env(REPORT) w]
+puts $report "$level floorplan and scan targets"
+foreach line $results {
+  puts $report $line
+  puts $line
+}
+close $report
+if {$failures > 0} {
+  puts "$failures targets missed"
+  exit 1
+}

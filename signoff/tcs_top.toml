@@ -1,0 +1,81 @@
+include = "signoff/tcs_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tcs_top/synth/synth.v"
+def = "build/tcs_top/final/final.def"
+gds = "build/tcs_top/final/final.gds"
+
+# Scan ports in functional mode, which the specification's limits leave open
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# The layout reads the PDK's own LEFs, so the checks read the same
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tcs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcs_top.shift.sdc"]
+
+# Buffer macros inside the partitions, from the project's SRAM release
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef = "build/sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+gds = "build/sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
+lib = { slow = "build/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["build/sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+# Hardened partition, four instances
+[[macro]]
+name = "tcs_partition"
+lef = "build/tcs_partition/views/tcs_partition.lef"
+gds = "build/tcs_partition/views/tcs_partition.gds"
+lib = { slow = "build/tcs_partition/views/tcs_partition_slow.lib", typical = "build/tcs_partition/views/tcs_partition_typ.lib", fast = "build/tcs_partition/views/tcs_partition_fast.lib" }
+model = ["rtl/tcs_partition.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released by tcs_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes each reset straight from its port to the registers, so the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_update"]
+reason = "crossing control sees ring_update through one two-stage synchronizer and acts on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.released"]
+to = ["u_crossing.u_ring_reset_sync.meta"]
+modes = ["func"]
+reason = "crossing control sees the released ring reset through its own synchronizer and drops a pending load"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stages*"]
+to = ["u_ring.held*"]
+reason = "the held copies load from the shift stages only under the load flag, which follows from the ring_update synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
