@@ -100,15 +100,22 @@ package tcs_model_pkg;
     return 5'd0;
   endfunction
 
+  function automatic logic [3:0][3:0] partition_headers(logic [511:0] words, int p);
+    logic [3:0][3:0] header;
+    for (int k = 0; k < 4; k++)
+      header[k] = words[32*(4*p + k) + 28 +: 4];
+    return header;
+  endfunction
+
+  function automatic logic [4:0] partition_vote(logic [511:0] words, int p);
+    return vote4(partition_headers(words, p), 4'hf);
+  endfunction
+
   function automatic logic [4:0] bunch_vote(logic [511:0] words);
     logic [3:0][3:0] partition_value;
     logic [3:0] partition_ok;
     for (int p = 0; p < 4; p++) begin
-      logic [3:0][3:0] header;
-      logic [4:0] vote;
-      for (int k = 0; k < 4; k++)
-        header[k] = words[32*(4*p + k) + 28 +: 4];
-      vote = vote4(header, 4'hf);
+      logic [4:0] vote = partition_vote(words, p);
       partition_ok[p] = vote[4];
       partition_value[p] = vote[3:0];
     end

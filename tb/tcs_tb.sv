@@ -55,7 +55,7 @@ module tcs_tb;
 
   // Stimulus settings, read by the traffic process at each crossing
   typedef enum {LENGTH_THREE, LENGTH_FOUR, LENGTH_REAL, LENGTH_MIXED} length_mode_t;
-  typedef enum {CELLS_IDLE, CELLS_RANDOM, CELLS_TIES, CELLS_ONE_BIN, CELLS_SPARSE, CELLS_ZERO,
+  typedef enum {CELLS_IDLE, CELLS_RANDOM, CELLS_TIES, CELLS_ONE_BIN, CELLS_SPARSE, CELLS_ZERO, CELLS_FEW,
                 CELLS_BLEND, CELLS_TIE_BLEND, CELLS_SPARSE_BLEND} cells_mode_t;
 
   length_mode_t length_mode = LENGTH_MIXED;
@@ -70,7 +70,13 @@ module tcs_tb;
   bit request_counter_reset_strobe = 0;
   bit request_counter_reset_alone = 0;
   int request_core_reset_cycles = 0;
+  int request_core_reset_kind = 0;
   bit core_reset_done = 0;
+
+  // Link words need only be stable in the strobe cycle and the next, so other cycles carry random words.
+  // The workload keeps its words for the whole crossing because its activity gives the power figures.
+  bit junk_links = 1;
+  bit boundary_gaps = 0;
 
   // Model state, core domain
   typedef struct {
@@ -128,6 +134,16 @@ module tcs_tb;
   int seen_short = 0;
   int seen_number_zero = 0;
   bit [7:0] seen_lanes = '0;
+  int seen_all_sent = 0;
+  int seen_odd_decisive [4][4];
+  int seen_split_decisive [4];
+  bit [15:0] seen_exponents [64];
+  int seen_small_shifted [64];
+  int seen_tag_wraps = 0;
+  int boundary_long = 0;
+  int core_resets_done [4] = '{0, 0, 0, 0};
+  int frames_after_reset = 0;
+  int ring_release_shifts = 0;
 
   // Results
   int frames_seen = 0;
@@ -225,6 +241,80 @@ module tcs_tb;
     return strict ? 7'd0 : fallback;
   endfunction
 
+  // Four headers of one partition: agreeing, one odd link, a 2:2 split, all different, or agreeing on another value
+  function automatic logic [3:0][3:0] partition_pattern(logic [3:0] bunch);
+    logic [3:0][3:0] header;
+    logic [3:0] wrong = bunch ^ 4'(rng.range(1, 15));
+    int odd = rng.below(4);
+    int partner = (odd + rng.range(1, 3)) % 4;
+    for (int k = 0; k < 4; k++)
+      header[k] = bunch;
+    case (rng.below(10))
+      0, 1, 2: ;
+      3, 4, 5: header[odd] = wrong;
+      6: begin
+        header[odd] = wrong;
+        header[partner] = wrong;
+      end
+      7: for (int k = 0; k < 4; k++)
+        header[k] = bunch ^ 4'(((k + odd) % 4) * 5);
+      8: begin
+        header[odd] = wrong;
+        header[partner] = wrong ^ 4'(rng.range(1, 15));
+        if (header[partner] == bunch)
+          header[partner] = ~bunch;
+      end
+      default: for (int k = 0; k < 4; k++)
+        if (k != odd || rng.chance(50))
+          header[k] = wrong;
+    endcase
+    return header;
+  endfunction
+
+  // At most B candidates, so every one is sent. Half the cells have exponents 4 to 7, which with
+  // small constants give codes below 16 reached through a shift.
+  function automatic logic [511:0] few_cells();
+    tcs_config_t config_value = configs[config_current];
+    int limit = budget(config_value.lanes);
+    int target = (limit > 0) ? rng.range(1, limit) : 0;
+    int candidates = 0;
+    logic [511:0] words = '0;
+    bit [3:0][15:0] read_by_slot = '0;
+
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 16; j++)
+        read_by_slot[p][config_value.select[p][j]] = 1;
+
+    for (int attempt = 0; attempt < 64 && candidates < target; attempt++) begin
+      int p = rng.below(4);
+      int q = rng.below(16);
+      int added = 0;
+      logic [6:0] value = rng.chance(50) ? 7'(rng.range(32, 63)) : 7'(rng.range(1, 127));
+      if (words[32*(4*p + q/4) + 7*(q%4) +: 7] != 0)
+        continue;
+      for (int j = 0; j < 16; j++)
+        added += (config_value.select[p][j] == 4'(q) && code_table[p][j][value] != 0);
+      if (candidates + added > limit)
+        continue;
+      words[32*(4*p + q/4) + 7*(q%4) +: 7] = value;
+      candidates += added;
+    end
+
+    // Cells that no slot reads carry anything
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 16; q++)
+        if (!read_by_slot[p][q])
+          words[32*(4*p + q/4) + 7*(q%4) +: 7] = 7'(rng.below(128));
+    return words;
+  endfunction
+
+  function automatic logic [511:0] junk_words();
+    logic [511:0] words;
+    for (int b = 0; b < 512; b += 32)
+      words[b +: 32] = rng.next();
+    return words;
+  endfunction
+
   function automatic logic [511:0] make_words();
     logic [511:0] words = '0;
     logic [15:0][3:0] header;
@@ -278,6 +368,8 @@ module tcs_tb;
         words[32*(4*p + q/4) + 7*(q%4) +: 7] = value;
       end
     end
+    if (mode == CELLS_FEW)
+      words = few_cells();
     if (mode == CELLS_SPARSE) begin
       for (int c = 0; c < candidates; c++) begin
         int p = rng.below(4);
@@ -292,26 +384,9 @@ module tcs_tb;
     bunch = 4'(rng.below(16));
     for (int l = 0; l < 16; l++)
       header[l] = bunch;
-    if (rng.chance(header_fault_percent)) begin
-      int p = rng.below(4);
-      int other = (p + rng.range(1, 3)) % 4;
-      logic [3:0] wrong = bunch ^ 4'(rng.range(1, 15));
-      case (rng.below(5))
-        0: header[4*p + rng.below(4)] = wrong;
-        1: begin
-          header[4*p] = wrong;
-          header[4*p + 1 + rng.below(3)] = wrong;
-        end
-        2: begin
-          header[4*p] = wrong;
-          header[4*p + 3] = wrong;
-          header[4*other + 1] = wrong;
-          header[4*other + 2] = wrong;
-        end
-        3: for (int k = 0; k < 4; k++) header[4*p + k] = wrong;
-        default: for (int l = 0; l < 16; l++) header[l] = 4'(rng.below(16));
-      endcase
-    end
+    if (rng.chance(header_fault_percent))
+      for (int p = 0; p < 4; p++)
+        header[4*p +: 4] = partition_pattern(bunch);
     for (int l = 0; l < 16; l++)
       words[32*l + 28 +: 4] = header[l];
     return words;
@@ -338,6 +413,8 @@ module tcs_tb;
 
   task automatic core_reset_in_traffic();
     int cycles = request_core_reset_cycles;
+    int kind = request_core_reset_kind;
+    int quiet = (kind == 1) ? 2 : (kind == 2) ? 1 : 0;
 
     // Start a crossing, then reset inside it
     crossing_strobe = 1;
@@ -346,18 +423,32 @@ module tcs_tb;
     crossing_strobe = 0;
     core_rst_n = 0;
 
-    // Strobes and words go on and must be ignored
+    // Strobes, counter resets and words go on and must be ignored
     for (int c = 0; c < cycles; c++) begin
-      crossing_strobe = (c % 3 == 2);
-      link_data = make_words();
+      crossing_strobe = (c == cycles - 1) || rng.chance(40);
+      counter_reset = rng.chance(30);
+      link_data = junk_words();
+      core_wait();
+    end
+    core_rst_n = 1;
+
+    // The synchronizer holds the core for two more edges, and strobes there are still ignored
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      crossing_strobe = (kind == 3) ? 1'b0 : (edge_number == 2 || kind == 0 || rng.chance(50));
+      counter_reset = (kind == 3 && edge_number == 2) || rng.chance(30);
+      link_data = junk_words();
       core_wait();
     end
     crossing_strobe = 0;
-    core_rst_n = 1;
+    counter_reset = 0;
 
-    // Strobe at the first edge after the synchronizer releases
-    core_wait();
-    core_wait();
+    // Kinds 0 and 3 strobe at the first edge after release, the others one or two edges later.
+    // A strobe taken at a held edge would then add a crossing and move every later number.
+    repeat (quiet) begin
+      link_data = junk_words();
+      core_wait();
+    end
+    core_resets_done[kind]++;
     request_core_reset_cycles = 0;
     core_reset_done = 1;
   endtask
@@ -370,8 +461,11 @@ module tcs_tb;
       int short_kind;
       bit counter_alone;
 
-      while (hold_strobes || !traffic_on)
+      while (hold_strobes || !traffic_on) begin
         core_wait();
+        if (junk_links)
+          link_data = junk_words();
+      end
       if (request_core_reset_cycles > 0) begin
         core_reset_in_traffic();
         continue;
@@ -380,6 +474,13 @@ module tcs_tb;
       stretch_now = stretch_request;
       length = crossing_length(index);
       index++;
+
+      // Crossings around a change of the buffer tag, which is index bits 7:6
+      if (boundary_gaps && (crossing_count + 4) % 64 < 8) begin
+        length = rng.chance(50) ? rng.range(9, 45) : rng.range(3, 4);
+        boundary_long += (length > 4);
+      end
+
       short_kind = rng.chance(short_percent) ? rng.range(1, 3) : 0;
       counter_alone = request_counter_reset_alone;
       request_counter_reset_alone = 0;
@@ -398,6 +499,8 @@ module tcs_tb;
         core_wait();
         crossing_strobe = 0;
         counter_reset = 0;
+        if (junk_links)
+          link_data = junk_words();
       end
     end
   endtask
@@ -479,6 +582,59 @@ module tcs_tb;
     seen_short += entry.short_crossing;
     seen_number_zero += (entry.number == 0);
     seen_lanes[config_value.lanes] = 1;
+    seen_tag_wraps += (N % 64 == 0 && N > 0);
+
+    // Codes seen in every slot, with the exponent of the cell behind each
+    begin
+      int candidates = 0;
+      for (int b = 0; b < 32; b++)
+        candidates += result.histogram[b];
+      seen_all_sent += (result.count > 0 && result.count == candidates);
+    end
+    for (int i = 0; i < result.count; i++) begin
+      int address = result.frame[195 - 14*i -: 6];
+      logic [7:0] code = result.frame[189 - 14*i -: 8];
+      logic [6:0] cell_bits = link_cell(entry.words, address / 16, int'(config_value.select[address / 16][address % 16]));
+      seen_exponents[address][code[7:4]] = 1;
+      seen_small_shifted[address] += (code < 16 && cell_bits[6:3] >= 4 && cell_bits[6:3] <= 7);
+    end
+
+    // Partition votes that decide the top vote, so that a wrong one changes the frame
+    begin
+      logic [4:0] top = bunch_vote(entry.words);
+      logic [3:0][4:0] vote;
+      int agreeing = 0;
+      for (int p = 0; p < 4; p++) begin
+        vote[p] = partition_vote(entry.words, p);
+        agreeing += (vote[p][4] && vote[p][3:0] == top[3:0]);
+      end
+      for (int p = 0; p < 4; p++) begin
+        logic [3:0][3:0] header = partition_headers(entry.words, p);
+        logic [3:0] second = header[0];
+        int first_count = 0;
+        int second_count = 0;
+        for (int k = 0; k < 4; k++)
+          if (top[4] && agreeing == 3 && vote[p][4] && vote[p][3:0] == top[3:0] && header[k] != top[3:0])
+            seen_odd_decisive[p][k]++;
+
+        // A 2:2 split in p beside exactly two partitions that agree on one of its values
+        for (int k = 1; k < 4; k++)
+          if (header[k] != header[0])
+            second = header[k];
+        for (int k = 0; k < 4; k++) begin
+          first_count += (header[k] == header[0]);
+          second_count += (header[k] == second);
+        end
+        if (first_count == 2 && second_count == 2 && !top[4])
+          for (int pick = 0; pick < 2; pick++) begin
+            logic [3:0] value = pick ? second : header[0];
+            int matching = 0;
+            for (int r = 0; r < 4; r++)
+              matching += (r != p && vote[r][4] && vote[r][3:0] == value);
+            seen_split_decisive[p] += (matching == 2);
+          end
+      end
+    end
   endfunction
 
   function automatic void lane_load(int K);
@@ -712,8 +868,18 @@ module tcs_tb;
     return vector;
   endfunction
 
-  task automatic ring_load(logic [RING_BITS-1:0] vector);
-    ring_wait();
+  // Random routing with constants of 16 to 255, smaller ones more often, which keep many codes below 16
+  function automatic logic [RING_BITS-1:0] small_constant_vector(int lanes);
+    logic [RING_BITS-1:0] vector = plan_vector('{lanes}, '{1});
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 16; j++)
+        vector[240*p + 64 + 11*j +: 11] = 11'(rng.range(16, (1 << rng.range(5, 8)) - 1));
+    return vector;
+  endfunction
+
+  task automatic ring_load(logic [RING_BITS-1:0] vector, bit at_once = 0);
+    if (!at_once)
+      ring_wait();
     for (int b = RING_BITS - 1; b >= 0; b--) begin
       ring_shift = 1;
       ring_in = vector[b];
@@ -799,6 +965,7 @@ module tcs_tb;
 
   task automatic test_workload();
     int idle_start;
+    junk_links = 0;
     start_up(plan_vector('{7, 7}, '{0, 1}));
 
     // Datapath off, ring still, idle words
@@ -845,7 +1012,7 @@ module tcs_tb;
   task automatic test_mixed();
     start_up(plan_vector('{7, 6}, '{1, 1}));
     cells_mode = CELLS_BLEND;
-    header_fault_percent = 10;
+    header_fault_percent = 30;
     length_mode = LENGTH_MIXED;
     wait_crossings(120);
     length_mode = LENGTH_FOUR;
@@ -866,16 +1033,26 @@ module tcs_tb;
     start_up(plan_vector('{7}, '{1}));
     cells_mode = CELLS_BLEND;
     length_mode = LENGTH_MIXED;
+    gap_percent = 5;
     wait_crossings(50);
 
-    request_core_reset_cycles = 8;
-    wait (core_reset_done);
-    wait_crossings(15);
+    // One reset of each kind in mid-traffic, with strobes up to the synchronizer's release
+    for (int kind = 0; kind < 4; kind++) begin
+      int frames_before;
+      core_reset_done = 0;
+      request_core_reset_kind = kind;
+      request_core_reset_cycles = 4 + 3 * kind;
+      wait (core_reset_done);
+      wait_crossings(12);
 
-    // The ring kept its stages, so one update restores the tables
-    ring_wait();
-    ring_update_pulse();
-    wait_crossings(60);
+      // The ring kept its stages, so one update restores the tables
+      frames_before = frames_seen;
+      ring_wait();
+      ring_update_pulse();
+      wait_crossings(30);
+      frames_after_reset = (kind == 0 || frames_seen - frames_before < frames_after_reset)
+                           ? frames_seen - frames_before : frames_after_reset;
+    end
     drain();
   endtask
 
@@ -892,15 +1069,19 @@ module tcs_tb;
     ring_shift = 1;
     ring_in = 1;
     repeat (3) ring_wait();
-    ring_shift = 0;
-    ring_in = 0;
     ring_rst_n = 1;
 
+    // Shifts at the two edges that the synchronizer still holds are ignored
+    repeat (2) begin
+      ring_in = rng.next() >> 31;
+      ring_wait();
+      ring_release_shifts++;
+    end
+
     // First shift at the first edge after the synchronizer releases
-    ring_wait();
     second = plan_vector('{6, 4}, '{1, 1});
     second[963] = 1;
-    ring_load(second);
+    ring_load(second, 1);
     if (ring_out !== 1'b1)
       fail("ring_out does not show the first bit shifted after the ring reset");
     ring_update_pulse();
@@ -970,14 +1151,14 @@ module tcs_tb;
     bit enable [] = '{1, 1, 1, 1, 1};
     start_up(plan_vector(lanes, enable));
     cells_mode = CELLS_TIE_BLEND;
-    header_fault_percent = 40;
+    header_fault_percent = 80;
     length_mode = LENGTH_MIXED;
     for (int step = 1; step < 5; step++) begin
-      wait_crossings(35);
+      wait_crossings(80);
       ring_shift_random(4);
       ring_update_pulse();
     end
-    wait_crossings(35);
+    wait_crossings(80);
     drain();
   endtask
 
@@ -993,6 +1174,14 @@ module tcs_tb;
       ring_update_pulse();
     end
     wait_crossings(40);
+
+    // Every candidate sent, first with the full range of constants while small ones are loaded
+    cells_mode = CELLS_FEW;
+    ring_load(small_constant_vector(7));
+    ring_update_pulse();
+    ring_load(small_constant_vector(6));
+    ring_update_pulse();
+    wait_crossings(300);
     drain();
   endtask
 
@@ -1056,7 +1245,13 @@ module tcs_tb;
     wait_crossings(20);
     ring_shift_random(4);
     ring_update_pulse();
-    wait_crossings(200);
+
+    // Several changes of the buffer tag, with long crossings next to them
+    gap_percent = 10;
+    boundary_gaps = 1;
+    wait_crossings(600);
+    gap_percent = 0;
+    boundary_gaps = 0;
     drain();
   endtask
 
@@ -1096,6 +1291,43 @@ module tcs_tb;
     $display("cases: cutoff 0 %0d, empty %0d, tie split %0d, one bin %0d, full %0d, vote fail %0d, short %0d, number 0 %0d, lane counts %b",
              seen_cutoff_zero, seen_empty, seen_tie_split, seen_one_bin, seen_full, seen_vote_fail,
              seen_short, seen_number_zero, seen_lanes);
+    begin
+      int exponents_least;
+      int small_least;
+      int odd_least;
+      int split_least;
+      exponents_least = 16;
+      small_least = 1 << 30;
+      odd_least = 1 << 30;
+      split_least = 1 << 30;
+      for (int a = 0; a < 64; a++) begin
+        exponents_least = ($countones(seen_exponents[a]) < exponents_least) ? $countones(seen_exponents[a]) : exponents_least;
+        small_least = (seen_small_shifted[a] < small_least) ? seen_small_shifted[a] : small_least;
+      end
+      for (int p = 0; p < 4; p++) begin
+        split_least = (seen_split_decisive[p] < split_least) ? seen_split_decisive[p] : split_least;
+        for (int k = 0; k < 4; k++)
+          odd_least = (seen_odd_decisive[p][k] < odd_least) ? seen_odd_decisive[p][k] : odd_least;
+      end
+      $display("more cases: all sent %0d, least per address: exponents %0d, small codes after a shift %0d; least deciding votes: odd link %0d, split %0d; tag wraps %0d, long crossings at wraps %0d; core resets %0d %0d %0d %0d, least frames after one %0d; ring shifts held by the synchronizer %0d",
+               seen_all_sent, exponents_least, small_least, odd_least, split_least, seen_tag_wraps, boundary_long,
+               core_resets_done[0], core_resets_done[1], core_resets_done[2], core_resets_done[3],
+               frames_after_reset, ring_release_shifts);
+      case (test_name)
+        "sparse": if (seen_all_sent < 1000 || exponents_least < 10 || small_least < 4)
+          fail("sparse: too few codes seen in some address");
+        "ties": if (odd_least < 4 || split_least < 4)
+          fail("ties: some partition vote never decided the top vote");
+        "buffer_fill": if (seen_tag_wraps < 6 || boundary_long < 20)
+          fail("buffer_fill: too few tag changes");
+        "core_reset": if (core_resets_done[0] != 1 || core_resets_done[1] != 1 || core_resets_done[2] != 1
+                          || core_resets_done[3] != 1 || frames_after_reset < 15)
+          fail("core_reset: resets not all done");
+        "ring_reset": if (ring_release_shifts != 2)
+          fail("ring_reset: no shifts while the synchronizer held");
+        default: ;
+      endcase
+    end
 
     // Each run must have reached its own cases
     if (frames_seen < 40)
