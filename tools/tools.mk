@@ -13,6 +13,12 @@ tools-present:
 	  command -v $$command > /dev/null || { echo "tools-present: $$command is not installed" >&2; exit 1; }; \
 	done
 
+# Simulator command and thread options for the project's own checks. The
+# thread count bounds both the build and the run.
+SIM_RUN = $(SIM) sim
+SIM_THREADS ?= 2
+SIM_THREAD_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 SYNTH_THREADS ?= 8
 TOOL_THREADS ?= 4
 
