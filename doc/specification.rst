@@ -581,3 +581,398 @@ core cycle from the top's west pins to every synchronizer. The partition
 takes 3.5 ns of that from its own pins. One cycle keeps a ring update within
 the one-crossing uncertainty that the interface allows and lets the core
 domain see a ring reset within three cycles.
+
+Floorplan
+---------
+
+rize-tcs is laid out as one hardened partition, placed four times in a row
+along the south edge of the top, with the top's own logic in a strip along the
+north edge. Links enter every partition from the south, and the histograms,
+packed cells and cutoff entries leave and return through its north edge. The
+sizes below are those of the first synthesized netlists and are recomputed by
+the flow on every run, so a new netlist moves them a little.
+
+Partition
+~~~~~~~~~
+
+Outline
+^^^^^^^
+
+The core is sized from the netlist at the floorplan: the cell area, with every
+flop counted as its scan twin, plus the three SRAMs, at 52% utilization. Its
+height is 1.35 times its width, which makes the top come out at 5:2 with a
+strip of about 200 um (see Top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area with scan flops
+     - 248,524 um2 (1,861 flops)
+   * - SRAM area
+     - 151,467 um2 (three macros)
+   * - Core
+     - 755.04 x 1020.60 um (51.9% after the scan swap)
+   * - Die
+     - 764.64 x 1035.72 um (4.80 um margin east and west, 7.56 um south
+       and north, on the site and row grid)
+
+SRAM columns
+^^^^^^^^^^^^
+
+Each ``RM_IHPSG13_1P_64x64_c2_bm_bist`` has all its signal pins on one long
+edge. We turn the macros a quarter, so they stand 64.36 um wide and 784.48 um
+tall, and place them as columns on the partition's outer side (the west side as
+drawn), flush with the top of the core. Bank 0 of the buffer goes to column A,
+bank 1 to B and bank 2 to C. The orientation of each column is found by placing
+the macro and looking at which side its pins end up on, so the script does not
+depend on how the LEF is drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - x (um)
+     - Orientation
+     - Pins face
+   * - A
+     - 4.80 (the west core edge)
+     - R90
+     - east, into the channel
+   * - B
+     - 120.00
+     - R270
+     - west, into the channel
+   * - C
+     - 189.60
+     - R90
+     - east, into the logic
+
+The channel between A and B is 50.84 um wide and holds rows for the read
+registers and hold cells of both columns. B and C stand back to back, 5.24 um
+apart, with no rows between them. Every macro keeps a 4 um halo free of rows.
+The columns run from y = 241.92 to 1026.40 um. The logic region east of the
+columns is about 500 um wide, and the band below them (234 um) holds the link
+input and router along the whole south edge.
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``link_data`` (128)
+     - south
+     - Metal2
+     - bit order from the west, 5.66 um apart, 20 um from the corners
+   * - ``hist_*``, ``cutoff_*``, ``packed_*`` (351)
+     - north, east half
+     - Metal4
+     - from the east corner inwards, 0.96 um apart
+   * - clocks, resets, crossing, enable, ring, scan (28)
+     - north, west of the middle
+     - Metal4
+     - from the middle westwards, 4 um apart
+
+The data buses sit on the east half as drawn. Partitions 1 and 3 are mirrored
+at the top, so in every pair the buses of both partitions face the channel
+between them, under the pair merge. The last control pin lies 12 um east of
+column C's halo.
+
+Power grid
+^^^^^^^^^^
+
+The partition routes signals on Metal2 to TopMetal1. Its grid is:
+
+* Metal1 rails, 0.44 um, on every row;
+* TopMetal1 straps, 4 um wide, VDD and VSS each every 25.2 um, joined to the
+  rails by via stacks. These straps are the partition's supply pins;
+* one Metal5 strap over every Metal4 supply bar of each SRAM.
+
+Turned a quarter, the SRAM's Metal4 bars (``VDD!``, ``VDDARRAY!`` and
+``VSS!``, 2.81 um wide, every 5.62 um, alternating) run east to west, parallel
+to Metal5. The flow reads the bars of each placed macro and draws a Metal5 strap
+of the same width exactly over each one, with Via4 down to the bar. The
+TopMetal1 straps cross them, so the pitch must be at most half a column's
+width (32 um) for every column to be crossed by at least two straps of each
+net. ``VDD!`` and ``VDDARRAY!`` both connect to VDD.
+
+Metal5 carries no supply outside the SRAMs. Straps there, parallel to the
+rails, left bands of rails without a via to TopMetal1 (the grid generator's
+PDN-0178), and Metal5 is more useful for signals. The static drop of this grid
+has not been analysed yet; the partition's share is 2.0%.
+
+Top
+~~~
+
+Outline
+^^^^^^^
+
+The top places the partition from its abstract. The die height is the south
+margin, the partition and the strip, in whole rows; the width is 2.5 times
+the height. Rows are added until the row of partitions, with side margins of
+at least 10 um, fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition
+     - 764.64 x 1035.72 um
+   * - Channels
+     - 29.76 um (three)
+   * - South margin
+     - 26.46 um (seven rows, for the link port buffers)
+   * - Side margins
+     - 13.44 um
+   * - Strip
+     - 207.90 um
+   * - Die
+     - 3175.20 x 1270.08 um (5:2)
+
+Partitions 0 and 2 are placed as drawn and 1 and 3 mirrored about the vertical
+axis (MY). Rows are kept only in the south margin and the strip: the channels
+and side margins hold no cells, which would otherwise need supply straps of
+their own. Routing obstructions on Metal1 to TopMetal1 cover every partition
+(1 um inside its edge, so that its pins stay reachable), so the top's signals
+never cross a partition.
+
+Strip
+^^^^^
+
+The units of the top are kept in regions of the strip, found by the prefix of
+their instance names. Synthesis keeps those names on the registers only, so a
+region holds a unit's registers, and the logic between them is placed freely,
+which pulls it between the registers it joins. Each region spans the strip's
+height and is as wide as its registers need at 45% density. We also tried
+regions that took the logic in front of each unit's registers, found by
+walking back to the next registers: they spread that logic over up to 1,150 um
+of the strip, and the setup WNS after detailed placement fell from 1.27 to
+-1.05 ns, so the flow keeps the registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cells
+     - x (um)
+   * - crossing control
+     - ``u_crossing``
+     - 40
+     - 0.00 to 21.12, at the west edge
+   * - west pair
+     - ``u_pair_west``
+     - 557
+     - 647.04 to 938.88, over the channel between 0 and 1
+   * - cutoff and frame
+     - ``u_cutoff``, ``u_frame``
+     - 979
+     - 1331.04 to 1843.68, over the channel between 1 and 2
+   * - east pair
+     - ``u_pair_east``
+     - 551
+     - 2237.28 to 2526.24, over the channel between 2 and 3
+
+Pins
+^^^^
+
+Each ``link_data`` pin lies on the south edge directly below the partition pin
+it feeds, found from the placed instance, so the links come in partition order
+and, within a mirrored partition, in its mirrored bit order. The 225 lane pins
+(``lane_strobe`` first) are spread over the width of the cutoff and frame
+region on the north edge, 1.92 um apart on Metal4, so that the lane registers
+reach them upwards. Packed at 1.44 um, they drew the lane wires along the
+north edge, where a trial global route found the strip's worst congestion.
+Clocks, resets, strobe, counter reset and ring are on the west edge and the
+scan ports on the east edge, on Metal3, 4 um apart from 20 um below the north
+corner.
+
+Power grid
+^^^^^^^^^^
+
+TopMetal2 straps, 10 um wide with VDD and VSS each every 50.4 um, run across
+the whole die and over the partitions, where TopVia2 joins them to the
+partitions' TopMetal1 straps. They end on the west and east die edges, where
+chip integration feeds the block, and the top's IR analysis takes its sources
+there. Metal1 rails in the south margin and the strip reach TopMetal2 through
+TopMetal1 straps, 4 um wide every 50.4 um. One VDD and VSS pair of TopMetal1
+straps also runs down the middle of each channel. Without them the strip's grid
+and the south margin's grid were cut off from the straps over the partitions,
+because TopMetal2 runs parallel to both. The grid generator warns (PDN-0110)
+where a TopMetal2 strap only grazes the end of a partition strap; these spots
+need no via.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is swapped for its scan twin (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``) after the floorplan, with its scan input on its own output
+and its scan enable on ``scan_en`` until the chains are stitched. After global
+placement the flops are sorted by the clock port that their clock pin traces
+back to, through buffers and clock gates. Each clock's flops are cut into equal
+strips from west to east, one chain a strip, and each chain runs down the west
+half of its strip and back up the east half in bands of 20 um, so both of its
+ends lie near the north edge. A chain whose last flop would be a synchronizer's
+first stage, or a flop that drives a port, ends on another flop of its strip
+instead. The scan outputs' tie
+cells and buffers are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+   * - partition
+     - 0, 1, 2
+     - ``core_clk``
+     - 540, 540, 539
+   * - partition
+     - 3
+     - ``ring_clk``
+     - 242
+   * - top
+     - 16, 17, 18
+     - ``core_clk``
+     - 711, 711, 711
+   * - top
+     - 19
+     - ``ring_clk``
+     - 6
+
+Placement and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Global placement is timing driven, at a target density of 0.62 in the
+partition and 0.5 at the top, followed by repair of slew, load and fanout. After
+the chains are stitched, detailed placement repairs the design again, then
+setup, and legalizes. Timing is read at the slow corner with placement
+parasitics, ideal clocks, the SDC's uncertainty and the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Utilization
+   * - partition
+     - global placement
+     - 0.560
+     - 0.000
+     - -0.665
+     - 53.7%
+   * - partition
+     - detailed placement
+     - 0.972
+     - 0.000
+     - -0.654
+     - 53.5%
+   * - top
+     - global placement
+     - -3.445
+     - -10.296
+     - 0.204
+     - 85.3% (with the partitions)
+   * - top
+     - detailed placement
+     - 1.708
+     - 0.000
+     - 0.204
+     - 85.2%
+
+The target for the first placement is a WNS of -0.365 ns or better. The
+partition meets it at both stages and the top after detailed placement, but the
+top's figure after global placement is not yet stable. The last three runs of
+the top, as the scripts, netlists and partition views changed, gave -0.182,
+0.447 and -3.445 ns after global placement. The last change between the second
+and third was only the spreading of the lane pins. Detailed placement met
+timing in all three (1.933, 1.271 and 1.708 ns).
+
+The partition's worst path after global placement is the read of SRAM B
+(5.47 ns access, derated) into a read register behind two buffers and 0.06 pF
+of wire. After detailed placement the worst path runs from the read registers
+into the selector. At the top, the five failing endpoints of the last run are
+the adder of histogram bin 31 in the west pair, fed from partition 0's
+``hist_bins[155]`` to ``[159]``: the placer stretched the adder's gates, each of
+which drives 0.10 to 0.17 pF with slews of 1 to 1.8 ns, under the cells' slew
+limit, so repair of slew and load leaves them and repair of setup then sizes
+them away. In the run before, the worst path carried the east pair's histogram
+from its region across the strip to the cutoff unit through ``sg13g2_buf_1``
+repeaters.
+The hold misses in the partition are the write data
+into the SRAMs' ``A_DIN`` pins, which need about 1 ns of hold. They are left
+for hold repair behind the clock tree.
+
+The wire estimates use the per-unit resistance and capacitance of the OpenROAD
+flow scripts' IHP SG13G2 platform, which were fitted to extracted layouts. All
+figures here rest on those estimates, and the top's on the partition's timing
+view written from the placed partition with ideal clocks.
+
+Checks
+~~~~~~
+
+Every stage fails, with a short report beside its checkpoint, when the SDC
+warns while it is read (a pattern that matches nothing), when an endpoint is
+unconstrained, when a macro is unplaced, off the manufacturing grid, outside
+the die or overlapping another, or when a supply pin has no net or a supply
+net is not connected through the grid. Each of these was seen to fail on a bad
+input: a pattern that matched no port, outputs without a delay, two SRAMs
+placed on top of each other, the netlist before the supplies were connected,
+and the first grid whose SRAM columns were left unconnected.
+
+The floorplan check (``scripts/check_floorplan.tcl``, run by
+``make check_floorplan``) reads a placed DEF and the level's settings and holds
+them to the targets below. ``make check_floorplan_selftest`` runs it on a
+partition spoiled by ``tests/cases/floorplan_bad.tcl`` and settings from
+``tests/cases/floorplan_bad_settings.tcl``, and fails unless the check reports
+each spoiled item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Partition
+     - Top
+   * - Utilization
+     - 52% in the settings, 50 to 54% placed
+     -
+   * - Keep-out
+     - no cell within 4 um of an SRAM
+     - no cell within 2.4 um of a partition
+   * - Macros
+     - three SRAMs turned a quarter, pins of A, B, C facing east, west,
+       east, A on the west core edge, channel A to B at least 50 um, B and C
+       back to back, tops within 10 um of the core edge
+     - R0, MY, R0, MY from the west, channels at most 30 um, one row with a
+       south margin of 20 to 30 um, 5:2 outline
+   * - Pins
+     - links south in bit order, all else north, buses on the east half
+     - links within 1 um below their partition pins, lanes north, scan east,
+       the rest west
+   * - Layers
+     - signals up to TopMetal1, supply pins on TopMetal1
+     - signals up to TopMetal1, supply on TopMetal2, routing obstructions
+       over every partition
+   * - Scan
+     - every flop a scan flop, chains 0 to 2 on ``core_clk`` and 3 on
+       ``ring_clk``, every flop in a chain, no inversion, no chain ending on a
+       synchronizer's first stage
+     - chains 16 to 18 and 19, likewise
+
+A trial global route of both placed levels, outside the flow, with half of
+Metal2 and 30% of Metal3 to TopMetal1 held back, found 48 gcell edges over that
+reduced capacity in the partition and 5,962 in the top's strip, mostly in
+horizontal edges above the pair and cutoff regions. All of them lie within the
+tracks that were held back. Global routing in the flow, the static IR drop of
+either grid, and hold at the fast corner are not done yet.

@@ -105,12 +105,13 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 set halo [expr {$level eq "tcs_partition" ? $macro_halo : $partition_halo}]
 set halo_dbu [expr {round($halo * $units) - 1}]
 set intruders 0
+set all_macros [macros]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  foreach macro [macros] {
+  foreach macro $all_macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu &&
         [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
@@ -217,7 +218,7 @@ if {$level eq "tcs_partition"} {
     }
   }
   result [expr {$widest <= 30.0}] "channels at most 30 um" [format %.2f $widest]
-  set south [microns [expr {[[lindex $partitions 0] getBBox] yMin] - [$die yMin]}]
+  set south [microns [expr {[[[lindex $partitions 0] getBBox] yMin] - [$die yMin]}]]
   result [expr {$row && $south > 20.0 && $south < 30.0}] "row along the south, margin about 25 um" \
     [format %.2f $south]
   result [expr {$supply_layer eq "TopMetal2"}] "supply on TopMetal2" $supply_layer
@@ -276,13 +277,16 @@ if {$level eq "tcs_partition"} {
   result [expr {$far == 0}] "links below their partition pins" "$far more than 1 um off"
 }
 
-# Scan chains, traced from each scan_in port through buffers
+# Scan chains
+# Each scan input and each scan_out port is traced back through buffers and
+# inverters to the flop Q or scan_in port that feeds it. The chains are then
+# followed from scan_in to scan_out through those links.
 proc is_scan_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
 
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
 }
 
 proc clock_root {iterm} {
@@ -301,7 +305,7 @@ proc clock_root {iterm} {
       set inst [$driver getInst]
       if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
         set next [[$inst findITerm CLK] getNet]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
         set next [[$inst findITerm A] getNet]
       }
     }
@@ -310,34 +314,42 @@ proc clock_root {iterm} {
   return none
 }
 
-# Scan inputs and the scan_out port reached from a net through buffers
-proc chain_loads {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found $bterm
+# Source of a net: {flop name or port name, inversions}
+proc chain_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
       }
     }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $iterm
-      } elseif {[is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst] && [[$driver getMTerm] getName] eq "Q"} {
+      return [list [$inst getName] $inversions]
+    }
+    if {![is_repeater $inst]} {
+      break
+    }
+    if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      incr inversions
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
       }
     }
   }
-  return $found
+  return [list none $inversions]
 }
 
 # A synchronizer's first stage: its output goes only to the data input of
@@ -363,53 +375,50 @@ proc first_stage {inst clock} {
 
 set flops 0
 set plain 0
+set inverted 0
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
     incr flops
+    lassign [chain_source [[$inst findITerm SCD] getNet]] source inversions
+    lappend next($source) [$inst getName]
+    if {$inversions % 2} {
+      incr inverted
+    }
   } elseif {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
     incr plain
   }
 }
 result [expr {$plain == 0}] "every flop a scan flop" "$plain plain flops"
+result [expr {$inverted == 0}] "no inversion between chain stages" "$inverted inverted links"
 
 set chain $scan_first_chain
 set traced 0
 foreach {clock count} $scan_chains {
   for {set index 0} {$index < $count} {incr index} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port "scan_in\[$chain\]"
+    set end [lindex [chain_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] 0]
     set length 0
     set clocks {}
     set problem ""
-    set net [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]
-    while {$problem eq ""} {
-      if {$net eq "NULL"} {
-        set problem "open"
+    set current $port
+    while {$current ne $end} {
+      if {![info exists next($current)] || [llength $next($current)] != 1} {
+        set problem [format "%d scan loads after %d flops" \
+          [expr {[info exists next($current)] ? [llength $next($current)] : 0}] $length]
         break
       }
-      set loads [chain_loads $net]
-      if {[llength $loads] != 1} {
-        set problem "[llength $loads] scan loads after $length flops"
-        break
-      }
-      set load [lindex $loads 0]
-      if {[string match *BTerm* $load]} {
-        if {[$load getName] ne "scan_out\[$chain\]"} {
-          set problem "ends on [$load getName]"
-        }
-        break
-      }
-      set inst [$load getInst]
-      incr length
+      set current [lindex $next($current) 0]
+      set inst [$block findInst $current]
       lappend clocks [clock_root [$inst findITerm CLK]]
-      set last $inst
-      set net [[$inst findITerm Q] getNet]
+      incr length
       if {$length > $flops} {
         set problem "loops"
+        break
       }
     }
     set clocks [lsort -unique $clocks]
-    if {$problem eq "" && $length > 0 && [first_stage $last $clock]} {
-      set problem "ends on the synchronizer stage [$last getName]"
+    if {$problem eq "" && $length > 0 && [first_stage [$block findInst $end] $clock]} {
+      set problem "ends on the synchronizer stage $end"
     }
     set ok [expr {$problem eq "" && $length > 0 && $clocks eq [list $clock]}]
     result $ok "chain $chain on $clock" "$length flops, clocks $clocks $problem"

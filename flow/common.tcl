@@ -1,0 +1,266 @@
+# Shared set-up and checks of the layout stages
+
+set level $::env(LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/$level.tcl
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir $kit_dir/libs.ref/sg13g2_stdcell
+set sram_dir $::env(SRAM_DIR)
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set partition_master tcs_partition
+
+proc stage_dir {stage} {
+  set dir $::layout_dir/$stage
+  file mkdir $dir
+  return $dir
+}
+
+# Liberty corners of the cells and the SRAM
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+proc read_libraries {{corner slow}} {
+  read_lef $::cell_dir/lef/sg13g2_tech.lef
+  read_lef $::cell_dir/lef/sg13g2_stdcell.lef
+  read_lef $::sram_dir/lef/$::sram_master.lef
+  read_liberty $::cell_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  read_liberty $::sram_dir/lib/${::sram_master}_$::sram_corner($corner).lib
+  if {$::level eq "tcs_top"} {
+    read_lef $::env(PARTITION_VIEWS)/$::partition_master.lef
+    read_liberty $::env(PARTITION_VIEWS)/${::partition_master}_$corner.lib
+  }
+}
+
+# Wire estimates
+# Per-unit values of the OpenROAD flow scripts' IHP SG13G2 platform
+# (setRC), which were fitted to extracted layouts. The LEF's own values
+# leave out coupling and give about half the capacitance.
+proc set_wire_values {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Cells that repair must not use: clock gates and the bus keeper
+proc set_repair_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+}
+
+# Constraints
+# Every warning while the SDC is read counts as an error, because a
+# pattern that matches nothing only warns.
+proc read_constraints {} {
+  utl::redirectStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  set ::constraint_warnings [regexp -all -line {^\[WARNING} $messages]
+}
+
+proc open_stage {stage {name ""}} {
+  if {$name eq ""} {
+    set name $stage
+  }
+  read_libraries
+  read_db $::layout_dir/$stage/$name.odb
+  read_constraints
+  set_wire_values
+}
+
+proc save_stage {stage name} {
+  set dir [stage_dir $stage]
+  write_db $dir/$name.odb
+  write_def $dir/$name.def
+  write_verilog $dir/$name.v
+}
+
+# Scan twin of a flop master, empty for other cells
+proc scan_twin {master_name} {
+  if {[regexp {^sg13g2_(dfrbpq?_[0-9]+)$} $master_name -> base]} {
+    return sg13g2_s$base
+  }
+  return ""
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc utilization {} {
+  set cell_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match sg13g2_decap_* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  return [expr {100.0 * $cell_area / $core_area}]
+}
+
+# Setup and hold at the slow corner, with the worst paths in a file
+proc report_timing {file} {
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap input_pins fanout} \
+    -digits 3 > $file
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $file
+  report_tns -max >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  return [list setup_wns_ns [format %.3f [worst_slack -max]] \
+    setup_tns_ns [format %.3f [total_negative_slack -max]] \
+    hold_wns_ns [format %.3f [worst_slack -min]]]
+}
+
+# Stage checks
+# check_setup also lists endpoints whose only bound is a set_max_delay from
+# an unclocked port (raw resets, ring_update). An endpoint counts as
+# unconstrained only if no path to it has a finite slack.
+proc check_constraints {} {
+  set failures {}
+  if {$::constraint_warnings > 0} {
+    lappend failures "constraints: $::constraint_warnings warnings while reading the SDC"
+  }
+  utl::redirectStringBegin
+  check_setup -verbose -no_clock -generated_clocks -loops
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {[regexp {Warning} $text]} {
+    lappend failures "constraints: check_setup finds unclocked registers, loops or lost clocks"
+  }
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set text [utl::redirectStringEnd]
+  set open 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    set slack [get_property $pins slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      incr open
+      puts "unconstrained endpoint $name"
+    }
+  }
+  if {$open > 0} {
+    lappend failures "constraints: $open unconstrained endpoints"
+  }
+  return $failures
+}
+
+proc check_macros {} {
+  set failures {}
+  set grid [[[block] getTech] getManufacturingGrid]
+  set die [[block] getDieArea]
+  set placed {}
+  foreach inst [macros] {
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend failures "macro $name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend failures "macro $name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend failures "macro $name is off the manufacturing grid"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend placed $inst
+  }
+  return $failures
+}
+
+# Grid modes: none before the grid exists, fixed while the cells are not
+# yet legal (only macros and pins count), all once they are.
+proc check_supplies {grid} {
+  set failures {}
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] has no net"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    lappend failures "supplies: $open supply pins on no net"
+  }
+  if {$grid ne "none"} {
+    set options [expr {$grid eq "fixed" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net {*}$options} message]} {
+        lappend failures "supplies: $net grid is not connected ($message)"
+      }
+    }
+  }
+  return $failures
+}
+
+# Runs the stage checks, writes the report and the checkpoint. A stage
+# that fails leaves its DEF for inspection but no .odb, so make stops.
+proc finish_stage {stage name figures grid} {
+  set failures [concat [check_constraints] [check_macros] [check_supplies $grid]]
+  set report [open [stage_dir $stage]/$name.rpt w]
+  puts $report "$::level $name"
+  foreach {figure value} $figures {
+    puts $report [format "%-28s %s" $figure $value]
+  }
+  if {[llength $failures] == 0} {
+    puts $report "checks                       pass"
+  }
+  foreach failure $failures {
+    puts $report "FAIL $failure"
+  }
+  close $report
+  if {[llength $failures] > 0} {
+    foreach failure $failures {
+      puts "FAIL $failure"
+    }
+    file delete [stage_dir $stage]/$name.odb
+    write_def [stage_dir $stage]/$name.def
+    exit 1
+  }
+  save_stage $stage $name
+}

@@ -1,0 +1,19 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage pdn
+set_repair_dont_use
+
+global_placement -timing_driven -density $place_density
+
+# Slew, load and fanout repair first, so that the timing below is not that
+# of unbuffered high-fanout nets.
+estimate_parasitics -placement
+repair_design
+
+estimate_parasitics -placement
+set figures [report_timing [stage_dir place]/global.timing]
+lappend figures utilization_pct [format %.1f [utilization]]
+
+finish_stage place global $figures fixed

@@ -1,0 +1,105 @@
+# Layout stages of both levels, each with its checkpoint under build/LEVEL/
+
+LEVEL ?= tcs_partition
+LAYOUT_THREADS ?= 8
+LAYOUT_BUILD ?= build
+LAYOUT_CONSTRAINTS ?= constraints
+LAYOUT_SDC_SUFFIX ?= .sdc
+LAYOUT_SRAM ?= $(if $(wildcard build/sram/lef),build/sram,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram)
+LAYOUT_VIEWS = $(LAYOUT_BUILD)/tcs_partition/views
+
+layout_scripts = flow/common.tcl flow/settings/%.tcl
+layout_sdc = $(LAYOUT_CONSTRAINTS)/%$(LAYOUT_SDC_SUFFIX)
+
+# The router is called through $(PNR) and the picture tool through
+# $(OPENROAD), both from the tools' make include.
+define layout_run
+@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
+@mkdir -p $(@D)
+LEVEL=$* LAYOUT_DIR=$(LAYOUT_BUILD)/$* SRAM_DIR=$(LAYOUT_SRAM) \
+	NETLIST=$(LAYOUT_BUILD)/$*/synth/synth.v SDC=$(LAYOUT_CONSTRAINTS)/$*$(LAYOUT_SDC_SUFFIX) \
+	PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(basename $@).log $(1)
+endef
+
+$(LAYOUT_BUILD)/%/floorplan/floorplan.odb: $(LAYOUT_BUILD)/%/synth/synth.v $(layout_sdc) flow/floorplan.tcl $(layout_scripts)
+	$(call layout_run,flow/floorplan.tcl)
+
+$(LAYOUT_BUILD)/%/scan/scan.odb: $(LAYOUT_BUILD)/%/floorplan/floorplan.odb flow/scan_swap.tcl $(layout_scripts)
+	$(call layout_run,flow/scan_swap.tcl)
+
+$(LAYOUT_BUILD)/%/pdn/pdn.odb: $(LAYOUT_BUILD)/%/scan/scan.odb flow/pdn.tcl $(layout_scripts)
+	$(call layout_run,flow/pdn.tcl)
+
+$(LAYOUT_BUILD)/%/place/global.odb: $(LAYOUT_BUILD)/%/pdn/pdn.odb flow/global_place.tcl $(layout_scripts)
+	$(call layout_run,flow/global_place.tcl)
+
+$(LAYOUT_BUILD)/%/place/stitch.odb: $(LAYOUT_BUILD)/%/place/global.odb flow/scan_stitch.tcl $(layout_scripts)
+	$(call layout_run,flow/scan_stitch.tcl)
+
+$(LAYOUT_BUILD)/%/place/place.odb: $(LAYOUT_BUILD)/%/place/stitch.odb flow/detail_place.tcl $(layout_scripts)
+	$(call layout_run,flow/detail_place.tcl)
+
+# The top reads the placed partition through its abstract and timing view.
+$(LAYOUT_BUILD)/tcs_top/floorplan/floorplan.odb: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition_slow.lib
+
+# Views of the partition, one corner a session
+$(LAYOUT_VIEWS)/views.sdc: $(LAYOUT_CONSTRAINTS)/tcs_partition$(LAYOUT_SDC_SUFFIX)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(LAYOUT_VIEWS)/tcs_partition.lef: $(LAYOUT_BUILD)/tcs_partition/place/place.odb flow/views.tcl $(LAYOUT_VIEWS)/views.sdc
+	LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=lef \
+	SDC=$(LAYOUT_VIEWS)/views.sdc \
+	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/lef.log flow/views.tcl
+
+$(LAYOUT_VIEWS)/tcs_partition_%.lib: $(LAYOUT_BUILD)/tcs_partition/place/place.odb flow/views.tcl $(LAYOUT_VIEWS)/views.sdc
+	LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=$* \
+	SDC=$(LAYOUT_VIEWS)/views.sdc \
+	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/$*.log flow/views.tcl
+
+# Picture
+$(LAYOUT_BUILD)/%/picture/layout.png: $(LAYOUT_BUILD)/%/place/place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* LAYOUT_DIR=$(LAYOUT_BUILD)/$* SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+	PICTURE=$@ PICTURE_DEF=$(LAYOUT_BUILD)/$*/place/place.def QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/picture.log flow/picture.tcl
+
+# Floorplan and scan targets
+$(LAYOUT_BUILD)/%/check/floorplan.rpt: $(LAYOUT_BUILD)/%/place/place.odb scripts/check_floorplan.tcl flow/settings/%.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* LAYOUT_DIR=$(LAYOUT_BUILD)/$* SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+	DEF=$(LAYOUT_BUILD)/$*/place/place.def SETTINGS=flow/settings/$*.tcl REPORT=$@ \
+	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/floorplan.log scripts/check_floorplan.tcl
+
+# The check must fail on a spoiled partition and off-target settings.
+$(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/place/place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad_settings.tcl
+	@mkdir -p $(@D)
+	SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/tcs_partition/place/place.def BAD_DEF=$(@D)/bad.def \
+	$(OPENROAD) -no_init -exit -log $(@D)/bad.log tests/cases/floorplan_bad.tcl
+	if LEVEL=tcs_partition SRAM_DIR=$(LAYOUT_SRAM) DEF=$(@D)/bad.def \
+	   SETTINGS=tests/cases/floorplan_bad_settings.tcl REPORT=$@.new \
+	   $(OPENROAD) -no_init -exit -log $(@D)/selftest.log scripts/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a spoiled partition"; exit 1; \
+	fi
+	for item in "keep-out" "top signal layer" "utilization setting" "pins of A, B, C" "pin sides" "chain 1 on"; do \
+	  grep -q "^FAIL $$item" $@.new || { echo "the floorplan check missed: $$item"; exit 1; }; \
+	done
+	mv $@.new $@
+
+layout_stage = $(LAYOUT_BUILD)/$(LEVEL)/$(1)/$(2).odb
+
+.PHONY: floorplan scan pdn global_place place layout_picture partition_views check_floorplan check_floorplan_selftest
+floorplan: $(call layout_stage,floorplan,floorplan)
+scan: $(call layout_stage,scan,scan)
+pdn: $(call layout_stage,pdn,pdn)
+global_place: $(call layout_stage,place,stitch)
+place: $(call layout_stage,place,place)
+layout_picture: $(LAYOUT_BUILD)/$(LEVEL)/picture/layout.png
+partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib)
+check_floorplan: $(LAYOUT_BUILD)/$(LEVEL)/check/floorplan.rpt
+check_floorplan_selftest: $(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt
+
+# Every checkpoint is kept, also those that only lead to the next stage.
+layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
+.SECONDARY: $(layout_checkpoints) $(LAYOUT_VIEWS)/views.sdc
