@@ -1,0 +1,147 @@
+# rize-tcs build: SRAM release, synthesis, layout, equivalence, sign-off and CI
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := synth
+
+LEVELS := tcs_partition tcs_top
+SRAM := build/sram
+PARTITION_VIEW_LIB := build/tcs_partition/views/tcs_partition_slow.lib
+
+json_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1))
+rtl_tcs_top := $(call json_files,design.json)
+rtl_tcs_partition := $(call json_files,designs/tcs_partition.json)
+
+# The layout reads the functional constraints of each level.
+LAYOUT_SDC_SUFFIX := .func.sdc
+
+include tools/tools.mk
+include flow/layout.mk
+-include scripts/checks.mk
+
+# Content stamps
+# A stage depends on a stamp file that holds the checksums of its inputs. The
+# stamp is remade on every call but rewritten only when a checksum changes, so
+# a stage is redone when an input's content changes and not for its date.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SRAM release
+.PHONY: sram check-release check-release-selftest
+sram: $(SRAM)/MANIFEST
+
+$(SRAM)/MANIFEST: $(SRAM)/inputs.sum
+	scripts/sram_release.sh $(SRAM)
+
+$(eval $(call content_stamp,$(SRAM)/inputs.sum,scripts/sram_release.sh $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*/*)))
+
+check-release: $(SRAM)/MANIFEST
+	scripts/check_release.sh $(SRAM)
+
+# The check must fail on a release that still holds the withdrawn macro.
+WITHDRAWN := RM_IHPSG13_2P_256x32_c2_bm_bist
+SELFTEST := $(SRAM)/selftest
+check-release-selftest: $(SRAM)/MANIFEST
+	rm -rf $(SELFTEST)
+	for view in lef lib gds verilog cdl; do \
+	  mkdir -p $(SELFTEST)/$$view; \
+	  cp $(SRAM)/$$view/* $(SELFTEST)/$$view/; \
+	  cp $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$$view/$(WITHDRAWN)* $(SELFTEST)/$$view/; \
+	done
+	cp $(SRAM)/MANIFEST $(SELFTEST)/MANIFEST
+	if scripts/check_release.sh $(SELFTEST) > $(SELFTEST)/check.log 2>&1; then \
+	  cat $(SELFTEST)/check.log; echo "check-release-selftest: FAIL, the check passed a bad release"; exit 1; \
+	fi
+	cat $(SELFTEST)/check.log
+	grep -q "withdrawn_macro links against" $(SELFTEST)/check.log
+	@echo "check-release-selftest: PASS, the check failed on a release that holds $(WITHDRAWN)"
+
+# Synthesis
+.PHONY: synth
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/synth.v)
+
+synth_inputs = $(rtl_$(1)) constraints/$(1).func.sdc tools/synth.tcl $(SRAM)/MANIFEST
+$(eval $(call content_stamp,build/tcs_partition/synth/inputs.sum,$(call synth_inputs,tcs_partition)))
+$(eval $(call content_stamp,build/tcs_top/synth/inputs.sum,$(call synth_inputs,tcs_top) $(wildcard $(PARTITION_VIEW_LIB))))
+
+# Equivalence
+# The last netlist of the CI flow is the partition's after detailed placement,
+# with its scan chains stitched and its repair buffers in.
+.PHONY: equivalence
+EQUIV_NETLIST_tcs_partition := build/tcs_partition/place/place.v
+equivalence: build/equivalence/tcs_partition/result.txt
+
+$(eval $(call content_stamp,build/equivalence/tcs_partition/inputs.sum,$(EQUIV_NETLIST_tcs_partition) $(rtl_tcs_partition) tools/equiv.sh $(SRAM)/MANIFEST))
+$(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
+
+# Sign-off
+# The whole run rebuilds every level to GDS first. Until the layout writes
+# final databases, it stops where the flow stops.
+.PHONY: signoff signoff-early
+signoff: synth
+	$(MAKE) place LEVEL=tcs_partition
+	$(MAKE) partition_views
+	$(MAKE) place LEVEL=tcs_top
+	signoff run signoff/tcs_partition.toml -j $(TOOL_THREADS)
+	signoff run signoff/tcs_top.toml -j $(TOOL_THREADS)
+
+EARLY_tcs_partition := build/tcs_partition/place/place.def
+EARLY_tcs_top := build/tcs_top/synth/synth.v
+signoff-early: $(EARLY_tcs_partition) $(EARLY_tcs_top)
+	signoff run signoff/tcs_partition.toml --early $(EARLY_tcs_partition) --out build/signoff/ci_early_partition -j $(TOOL_THREADS)
+	signoff run signoff/tcs_top.toml --early $(EARLY_tcs_top) --out build/signoff/ci_early_top -j $(TOOL_THREADS)
+
+$(EARLY_tcs_partition): build/tcs_partition/place/place.odb
+
+# CI
+# The function checks of the two levels run side by side, since the mutants
+# take most of CI's time.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_THREADS ?= 7
+CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest own-checks
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The function checks read the SRAM model from the release.
+ci-function: sram
+	signoff run signoff/tcs_partition.toml --only $(CI_CHECKS) --out build/signoff/ci_partition -j $(CI_THREADS) > build/signoff_ci_partition.log 2>&1 & partition=$$!; \
+	signoff run signoff/tcs_top.toml --only $(CI_CHECKS) --out build/signoff/ci_top -j $(CI_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
+	status=0; wait $$partition || status=1; wait $$top || status=1; \
+	cat build/signoff_ci_partition.log build/signoff_ci_top.log; \
+	exit $$status
+ci-tools-present: tools-present
+ci-sram: sram
+ci-check-release: check-release
+ci-check-release-selftest: check-release-selftest
+ci-layout-partition:
+	$(MAKE) place LEVEL=tcs_partition
+ci-equivalence: equivalence
+ci-signoff-early: signoff-early
+ci-floorplan-check:
+	$(MAKE) check_floorplan LEVEL=tcs_partition
+ci-floorplan-check-selftest:
+	$(MAKE) check_floorplan_selftest LEVEL=tcs_partition
+ci-own-checks: own-checks
+
+# Clean
+.PHONY: clean
+clean:
+	rm -rf build/sram build/tcs_partition build/tcs_top build/equivalence build/signoff build/checks
