@@ -145,3 +145,9 @@ ci-own-checks: own-checks
 .PHONY: clean
 clean:
 	rm -rf build/sram build/tcs_partition build/tcs_top build/equivalence build/signoff build/checks
+
+# Pictures for the documents, from the placed layouts (needs ImageMagick)
+.PHONY: doc-pictures
+doc-pictures: build/tcs_top/picture/layout.png build/tcs_partition/picture/layout.png
+	convert build/tcs_top/picture/layout.png -resize 700x -colors 64 doc/layout.png
+	convert build/tcs_partition/picture/layout.png -resize 400x -colors 64 doc/partition.png

@@ -1,0 +1,87 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in functional mode, with the SDC's uncertainty and 5% derates,
+ideal clocks and placement parasitics until a clock tree exists. Hold before
+the clock tree is for information only. Areas are standard-cell area without
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <first-synthesis.rst>`_
+     - ed0bb42
+     - partition
+     - synthesis
+     - -0.766
+     - -20.18
+     -
+     -
+     -
+     - 221,427
+   * - `First synthesis <first-synthesis.rst>`_
+     - ed0bb42
+     - top
+     - synthesis
+     - -0.415
+     - -6.63
+     -
+     -
+     -
+     - 220,662
+   * - `First placement <first-placement.rst>`_
+     - ed0bb42
+     - partition
+     - global placement
+     - +0.560
+     - 0
+     - -0.665
+     - not routed
+     -
+     - 248,524 at floorplan
+   * - `First placement <first-placement.rst>`_
+     - ed0bb42
+     - partition
+     - detailed placement
+     - +0.972
+     - 0
+     - -0.654
+     - not routed
+     -
+     - see record
+   * - `First placement <first-placement.rst>`_
+     - ed0bb42
+     - top
+     - global placement
+     - -3.445
+     - -10.30
+     - +0.204
+     - not routed
+     -
+     - 220,662 at synthesis
+   * - `First placement <first-placement.rst>`_
+     - ed0bb42
+     - top
+     - detailed placement
+     - +1.708
+     - 0
+     - +0.204
+     - not routed
+     -
+     - see record
+
+Other records:
+
+* `Mutants <mutants.rst>`_: the first mutant draws and the sharper testbench.
+* `CI <ci.rst>`_: the first full CI run on a clean checkout.
