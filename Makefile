@@ -18,6 +18,8 @@ LAYOUT_SDC_SUFFIX := .func.sdc
 include tools/tools.mk
 include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
+-include scripts/power.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
@@ -105,7 +107,7 @@ $(EARLY_tcs_partition): build/tcs_partition/place/place.odb
 # take most of CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_THREADS ?= 7
-CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest own-checks
+CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest scan-shift own-checks
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -140,6 +142,8 @@ ci-floorplan-check:
 ci-floorplan-check-selftest:
 	$(MAKE) check_floorplan_selftest LEVEL=tcs_partition
 ci-own-checks: own-checks
+ci-scan-shift:
+	$(MAKE) check-scan-partition check-scan-selftest-partition
 
 # Clean
 .PHONY: clean
