@@ -152,7 +152,7 @@ module tcs_buffer (
 
   tcs_clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (read_capture),
+    .enable     (read_capture | ~rst_n),
     .test_enable(scan_mode),
     .gated_clk  (read_clk)
   );

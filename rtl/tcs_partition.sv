@@ -74,11 +74,13 @@ module tcs_partition (
   end
 
   // Datapath clock
+  // The gate is also open while the core reset is asserted, so that every
+  // register behind it is reset even when the reset was low from power-up.
   logic datapath_clk;
 
   tcs_clock_gate u_datapath_gate (
     .clk        (core_clk),
-    .enable     (gate_enable),
+    .enable     (gate_enable | ~core_reset_n),
     .test_enable(scan_mode),
     .gated_clk  (datapath_clk)
   );

@@ -22,9 +22,12 @@ module tcs_ring_segment #(
   logic [WIDTH-1:0] stages;
 
   // Shift stages
+  // Each gate also opens while its reset is asserted, so that the registers
+  // behind it see clock edges with the reset low. A reset that is already low
+  // when the clocks start would otherwise leave them at their power-up values.
   tcs_clock_gate u_shift_gate (
     .clk        (ring_clk),
-    .enable     (ring_shift),
+    .enable     (ring_shift | ~ring_rst_n),
     .test_enable(scan_mode),
     .gated_clk  (shift_clk)
   );
@@ -42,7 +45,7 @@ module tcs_ring_segment #(
   // Held copy
   tcs_clock_gate u_held_gate (
     .clk        (core_clk),
-    .enable     (load),
+    .enable     (load | ~core_rst_n),
     .test_enable(scan_mode),
     .gated_clk  (held_clk)
   );

@@ -107,9 +107,11 @@ module tcs_top (
   );
 
   // Datapath clock
+  // The gate is also open while the core reset is asserted, so that every
+  // register behind it is reset even when the reset was low from power-up.
   tcs_clock_gate u_datapath_gate (
     .clk        (core_clk),
-    .enable     (datapath_gate_enable),
+    .enable     (datapath_gate_enable | ~core_reset_n),
     .test_enable(scan_mode),
     .gated_clk  (datapath_clk)
   );
