@@ -40,6 +40,17 @@ $(LAYOUT_BUILD)/%/place/stitch.odb: $(LAYOUT_BUILD)/%/place/global.odb flow/scan
 $(LAYOUT_BUILD)/%/place/place.odb: $(LAYOUT_BUILD)/%/place/stitch.odb flow/detail_place.tcl $(layout_scripts)
 	$(call layout_run,flow/detail_place.tcl)
 
+$(LAYOUT_BUILD)/%/cts/cts.odb: $(LAYOUT_BUILD)/%/place/place.odb flow/cts.tcl $(layout_scripts)
+	$(call layout_run,flow/cts.tcl)
+
+# The route stage stops after its global route, with that checkpoint, when
+# the route overflows or timing is far from met.
+$(LAYOUT_BUILD)/%/route/route.odb: $(LAYOUT_BUILD)/%/cts/cts.odb flow/route.tcl $(layout_scripts)
+	$(call layout_run,flow/route.tcl)
+
+$(LAYOUT_BUILD)/%/final/final.odb: $(LAYOUT_BUILD)/%/route/route.odb flow/finish.tcl $(layout_scripts)
+	$(call layout_run,flow/finish.tcl)
+
 # The top reads the placed partition through its abstract and timing view.
 $(LAYOUT_BUILD)/tcs_top/floorplan/floorplan.odb: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition_slow.lib
 
@@ -48,15 +59,25 @@ $(LAYOUT_VIEWS)/views.sdc: $(LAYOUT_CONSTRAINTS)/tcs_partition$(LAYOUT_SDC_SUFFI
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LAYOUT_VIEWS)/tcs_partition.lef: $(LAYOUT_BUILD)/tcs_partition/place/place.odb flow/views.tcl $(LAYOUT_VIEWS)/views.sdc
-	LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=lef \
+# The views are written from the final partition by the finishing script,
+# one corner a session.
+define views_run
+LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=$(1) \
 	SDC=$(LAYOUT_VIEWS)/views.sdc \
-	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/lef.log flow/views.tcl
+	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/$(1).log flow/finish.tcl
+endef
 
-$(LAYOUT_VIEWS)/tcs_partition_%.lib: $(LAYOUT_BUILD)/tcs_partition/place/place.odb flow/views.tcl $(LAYOUT_VIEWS)/views.sdc
-	LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=$* \
-	SDC=$(LAYOUT_VIEWS)/views.sdc \
-	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/$*.log flow/views.tcl
+$(LAYOUT_VIEWS)/tcs_partition.lef: $(LAYOUT_BUILD)/tcs_partition/final/final.odb flow/finish.tcl $(LAYOUT_VIEWS)/views.sdc
+	$(call views_run,lef)
+
+$(LAYOUT_VIEWS)/tcs_partition_%.lib: $(LAYOUT_BUILD)/tcs_partition/final/final.odb flow/finish.tcl $(LAYOUT_VIEWS)/views.sdc
+	$(call views_run,$*)
+
+$(LAYOUT_VIEWS)/tcs_partition.gds: $(LAYOUT_BUILD)/tcs_partition/final/final.odb
+	cp $(LAYOUT_BUILD)/tcs_partition/final/final.gds $@
+
+# The top merges the partition's layout into its own GDS.
+$(LAYOUT_BUILD)/tcs_top/final/final.odb: $(LAYOUT_VIEWS)/tcs_partition.gds
 
 # Picture
 $(LAYOUT_BUILD)/%/picture/layout.png: $(LAYOUT_BUILD)/%/place/place.odb flow/picture.tcl
@@ -89,17 +110,20 @@ $(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/
 
 layout_stage = $(LAYOUT_BUILD)/$(LEVEL)/$(1)/$(2).odb
 
-.PHONY: floorplan scan pdn global_place place layout_picture partition_views check_floorplan check_floorplan_selftest
+.PHONY: floorplan scan pdn global_place place cts route final layout_picture partition_views check_floorplan check_floorplan_selftest
 floorplan: $(call layout_stage,floorplan,floorplan)
 scan: $(call layout_stage,scan,scan)
 pdn: $(call layout_stage,pdn,pdn)
 global_place: $(call layout_stage,place,stitch)
 place: $(call layout_stage,place,place)
+cts: $(call layout_stage,cts,cts)
+route: $(call layout_stage,route,route)
+final: $(call layout_stage,final,final)
 layout_picture: $(LAYOUT_BUILD)/$(LEVEL)/picture/layout.png
-partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib)
+partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition.gds $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib)
 check_floorplan: $(LAYOUT_BUILD)/$(LEVEL)/check/floorplan.rpt
 check_floorplan_selftest: $(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt
 
 # Every checkpoint is kept, also those that only lead to the next stage.
-layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
+layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place cts/cts route/route final/final,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
 .SECONDARY: $(layout_checkpoints) $(LAYOUT_VIEWS)/views.sdc

@@ -36,3 +36,28 @@ set repair_options {-max_utilization 70}
 
 # Picture
 set picture_width 600
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.1
+set cts_max_slew 0.2
+set cts_small_buffer sg13g2_buf_2
+set cts_buffer_nets {}
+set hold_margin 0.1
+
+# Routing
+# Metal2 and Metal3 are held back most, because the cells' pins crowd them
+# and the detailed router then works longest there. Metal4 keeps no reserve.
+# The via stacks under every TopMetal1 strap already take about a third of
+# its vertical tracks, and with any reserve the selector's nets in front of
+# column C overflowed one or two gcells by one track.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_start_slack -0.1
+# Extraction rules of the OpenROAD flow scripts' IHP SG13G2 platform
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Finishing
+# Plain fill only, because decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -43,3 +43,29 @@ set repair_options {}
 
 # Picture
 set picture_width 1000
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.1
+set cts_max_slew 0.2
+set cts_small_buffer sg13g2_buf_2
+set cts_buffer_nets {}
+set hold_margin 0.1
+
+# Routing
+# The buses of partitions 2 and 3 run east and west along the bottom of the
+# strip into the east pair's region. At reserves of 0.15 on Metal3 and 0.1 on
+# Metal5 they overflowed 37 horizontal gcell edges there by one or two
+# tracks, so the horizontal layers keep almost no reserve. Metal2 at 0.3 left
+# one gcell over, under the via stacks of a TopMetal1 strap west of partition
+# 2's bus pins. Metal4 and TopMetal1 keep none, as in the partition.
+set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_start_slack -0.1
+# Extraction rules of the OpenROAD flow scripts' IHP SG13G2 platform
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Finishing
+# Plain fill only, because decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
