@@ -87,12 +87,21 @@ $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 # The whole run rebuilds every level to GDS first. Until the layout writes
 # final databases, it stops where the flow stops.
 .PHONY: signoff signoff-early
+# Every level is rebuilt to GDS, then the sign-off command judges the
+# partition and the top, and the project's own checks run on the final
+# netlists. A failure of one step does not stop the others, so one run lists
+# every open item.
+SIGNOFF_THREADS ?= 8
 signoff: synth
-	$(MAKE) place LEVEL=tcs_partition
+	$(MAKE) final LEVEL=tcs_partition
 	$(MAKE) partition_views
-	$(MAKE) place LEVEL=tcs_top
-	signoff run signoff/tcs_partition.toml -j $(TOOL_THREADS)
-	signoff run signoff/tcs_top.toml -j $(TOOL_THREADS)
+	$(MAKE) final LEVEL=tcs_top
+	status=0; \
+	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/tcs_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
+	exit $$status
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
 EARLY_tcs_top := build/tcs_top/synth/synth.v
