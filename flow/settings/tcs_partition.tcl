@@ -50,8 +50,10 @@ set hold_margin 0.1
 # and the detailed router then works longest there. Metal4 keeps no reserve.
 # The via stacks under every TopMetal1 strap already take about a third of
 # its vertical tracks, and with any reserve the selector's nets in front of
-# column C overflowed one or two gcells by one track.
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
+# column C overflowed one or two gcells by one track. Metal2 keeps a quarter
+# back, because with 0.3 the router's muxes near the south edge wanted 11
+# vertical tracks in a gcell that then offered 10.
+set route_adjustments {Metal2 0.25 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_start_slack -0.1
