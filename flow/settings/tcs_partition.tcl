@@ -20,7 +20,11 @@ set top_strap_width 4.0
 set top_strap_pitch 25.2
 
 # Placement
-set place_density 0.62
+# The router's multiplexers near the south edge packed to the target and
+# overflowed one gcell under a TopMetal1 strap, whose via stack takes a third
+# of the vertical tracks there, so the target stays a little nearer the
+# average utilization.
+set place_density 0.58
 
 # Scan chains: ports scan_in and scan_out from index 0, by clock
 set scan_first_chain 0
@@ -50,10 +54,8 @@ set hold_margin 0.1
 # and the detailed router then works longest there. Metal4 keeps no reserve.
 # The via stacks under every TopMetal1 strap already take about a third of
 # its vertical tracks, and with any reserve the selector's nets in front of
-# column C overflowed one or two gcells by one track. Metal2 keeps a quarter
-# back, because with 0.3 the router's muxes near the south edge wanted 11
-# vertical tracks in a gcell that then offered 10.
-set route_adjustments {Metal2 0.25 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
+# column C overflowed one or two gcells by one track.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_start_slack -0.1
