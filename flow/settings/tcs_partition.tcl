@@ -20,11 +20,7 @@ set top_strap_width 4.0
 set top_strap_pitch 25.2
 
 # Placement
-# The router's multiplexers near the south edge packed to the target and
-# overflowed one gcell under a TopMetal1 strap, whose via stack takes a third
-# of the vertical tracks there, so the target stays a little nearer the
-# average utilization.
-set place_density 0.58
+set place_density 0.62
 
 # Scan chains: ports scan_in and scan_out from index 0, by clock
 set scan_first_chain 0
