@@ -80,8 +80,41 @@ the macros.
      - not routed
      -
      - see record
+   * - `Routing <routing.rst>`_
+     - e6d3f38, RTL of 9f61081
+     - partition
+     - sign-off run
+     - +0.790
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 277,336
+   * - `Routing <routing.rst>`_
+     - e6d3f38, RTL of 9f61081
+     - top
+     - detailed route
+     - +1.150
+     - 0
+     - +0.108
+     - 0
+     - 0 (router)
+     - see record
+   * - `Routing <routing.rst>`_
+     - 32d254e
+     - partition
+     - global route, stopped
+     - +0.422
+     - 0
+     - +0.089
+     - 1 gcell
+     -
+     -
 
 Other records:
 
 * `Mutants <mutants.rst>`_: the first mutant draws and the sharper testbench.
 * `CI <ci.rst>`_: the first full CI run on a clean checkout.
+* `Routing <routing.rst>`_: the first routed layouts, the partition's
+  sign-off run, the reset fix it led to, and the overflow that stops the
+  current commit.

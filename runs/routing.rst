@@ -1,0 +1,119 @@
+First routing and sign-off of the partition
+===========================================
+
+The clock tree, routing and finishing stages (commit e6d3f38) were first run
+on the RTL of commit 9f61081, before the clock-gate change below. Both levels
+routed with no overflow and no router violation, and the sign-off command's
+layout, timing and deck checks passed on the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router violations
+   * - partition
+     - clock tree
+     - +0.881
+     - +0.100
+     -
+     -
+   * - partition
+     - global route
+     - +0.735
+     - +0.077
+     - 0
+     -
+   * - partition
+     - detailed route, extracted
+     - +0.810 slow
+     - +0.076 fast
+     - 0
+     - 0
+   * - top
+     - clock tree
+     - +1.690
+     - +0.101
+     -
+     -
+   * - top
+     - global route
+     - +1.209
+     - +0.080
+     - 0
+     -
+   * - top
+     - detailed route, extracted
+     - +1.150 slow
+     - +0.108 fast
+     - 0
+     - 0
+
+The whole sign-off run of the partition on that layout gave these figures
+(``signoff run signoff/tcs_partition.toml``)::
+
+    setup_slack_func_slow_1p08V_125C_ns   0.790
+    hold_slack_func_fast_1p32V_m40C_ns    0.091
+    hold_slack_shift_fast_1p32V_m40C_ns   0.025
+    clock_skew_ns 0.100   port_skew_ns 0.059   clock_slew_ps 101.5
+    router_violations 0   drc_violations 0
+    power_mw 5.65 (clock 0.93, macros 0.38)   ir_drop_pct 0.009
+    utilisation_pct 55.6   placed_cells 19,175
+
+Every check passed except two. gatesim failed from random start states, and
+record had no row yet. The other failing items were pending rows under which
+nothing failed any more.
+
+Gate-level simulation from random starts
+----------------------------------------
+
+Seeds 2 and 3 failed every run from the first ring edge on::
+
+    BENCH FAIL 28500: ring_out 1, expected 0
+
+The RTL fails the same way in Verilator with ``+verilator+rand+reset+2``. A
+reset synchronizer that powers up with its output already low gives the
+registers behind it no reset edge, and the ring's shift stages, behind a
+closed clock gate, never see a clock edge either. They keep their power-up
+values through the whole reset. Commit 1633092 opens every clock gate while
+its domain's reset is asserted, so each register sees a clock edge with its
+reset low. All twelve runs then pass from seeds 1 to 3 and from all ones.
+
+Routing after the change
+------------------------
+
+With the new netlist the partition's global route ended with one overflowing
+gcell, one vertical track over (capacity 10, usage 11) at 403 um, 130 um,
+among the router's multiplexers near the south edge. The flow stops before
+detailed routing on any overflow, so the layout and the whole sign-off run at
+the current commit stop there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflowing gcells
+     - Setup WNS at global route (ns)
+   * - none (commit 1633092)
+     - 1
+     - +0.422
+   * - Metal2 reserve 0.25 instead of 0.3
+     - 1
+     - +0.746
+   * - placement density target 0.58 instead of 0.62
+     - 2
+     - +0.709
+   * - 200 rip-up rounds of the global router instead of 50 (scratch run)
+     - 1
+     - +0.422
+
+None of these cleared the overflow. The first two were taken back (commit
+32d254e) and the third was never committed. A scratch run of the routing
+stage with its overflow check lifted, outside the flow, finished detailed routing of that layout with no router
+violation, setup +0.483 ns and hold +0.085 ns, so the one track is within
+what the detailed router resolves. The flow's rule stands, and the item stays
+open until global routing itself is clean, most likely through the supply
+straps and cell density over the router's area.
