@@ -117,3 +117,38 @@ violation, setup +0.483 ns and hold +0.085 ns, so the one track is within
 what the detailed router resolves. The flow's rule stands, and the item stays
 open until global routing itself is clean, most likely through the supply
 straps and cell density over the router's area.
+
+Idle power
+----------
+
+The project's own check (``make check-idle-power POWER_STAGE=final``)
+simulated the workload on the layout netlists of both levels and read the
+power of the idle window (datapath off over the ring, idle link words, clocks
+running) and of the full-load window at the typical corner, without the
+SRAMs. On the same routed layouts as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlists
+     - Idle (mW)
+     - Full load (mW)
+     - Ratio
+   * - placed, no clock tree (estimate)
+     - 1.659
+     - 33.594
+     - 4.94%
+   * - clock tree, no wire parasitics (estimate)
+     - 2.134
+     - 69.530
+     - 3.07%
+   * - routed, extracted
+     - 3.708
+     - 84.938
+     - 4.37%
+
+Every pin was annotated from the simulation. Of the idle 3.7 mW the four
+partitions draw 0.62 mW, and the top about 3.1 mW, of which its 2,464
+repair buffers take 0.92 mW. The check failed, as it must, on a copy with the
+datapath gates' test enable tied high (70.4% on the routed netlists).
+Glitches, other corners and nets driven straight from a port are left out.
