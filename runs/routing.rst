@@ -152,3 +152,28 @@ partitions draw 0.62 mW, and the top about 3.1 mW, of which its 2,464
 repair buffers take 0.92 mW. The check failed, as it must, on a copy with the
 datapath gates' test enable tied high (70.4% on the routed netlists).
 Glitches, other corners and nets driven straight from a port are left out.
+
+Top level on the same layouts
+-----------------------------
+
+The sign-off command's timing, clock, electrical, routing, antenna,
+placement, macro and grid checks passed on the routed top: setup +0.908 ns,
+hold +0.129 ns (func, fast) and +0.094 ns (shift, fast), clock skew 0.120 ns,
+clock latency 2.94 ns, port skew 0.080 ns, 20,541 cells. Its whole run did not
+finish in this session. What it had shown by then:
+
+* DRC: 12,288 ``metal1_pin_Offgrid`` markers, a count that looks capped. The
+  kit's own SRAM GDS has 571 of its 16,643 Metal1 pin shapes off the 5 nm
+  grid. The partition's run treats the SRAM as a black box, but at the top it
+  sits inside the partition's GDS and is checked.
+* crossings: ``core_rst_n reaches u_partition_N.core_rst_n, which is no
+  flip-flop``. The top's crossing entries must cover the partitions' reset
+  pins.
+
+A scratch flat timing run of the routed top with the partitions' netlists and
+parasitics, outside the flow, gave setup +0.810 ns at the slow corner and
+hold -0.010 ns at the fast corner from ``crossing_strobe`` into
+``u_crossing.strobe_sampled``. The hierarchical run has +0.129 ns on the same
+path, because its mean clock arrival leaves out the partitions' registers.
+Shift-mode hold in the partition is only +0.025 ns, since the flow repairs
+against the functional SDC alone.
