@@ -35,7 +35,10 @@ if {$level eq "tcs_partition"} {
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -pitch $top_strap_pitch \
     -offset [expr {$top_strap_pitch / 2}]
-  add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+  # Two via columns under each 4 um strap are plenty for the partition's
+  # current, and a full-width stack took about a third of the vertical
+  # Metal2 and Metal4 tracks beneath every strap.
+  add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns 2
   set column_width [microns [[[ord::get_db] findMaster $sram_master] getHeight]]
   if {$top_strap_pitch > $column_width / 2} {
     error "TopMetal1 straps at $top_strap_pitch um can miss an SRAM column"
