@@ -98,7 +98,9 @@ if {$level eq "tcs_partition"} {
       -spacing $channel_strap_spacing -pitch [expr {$x1 - $x0}] -number_of_straps 1 \
       -offset [expr {($x0 + $x1 - $pair_width) / 2}]
   }
-  add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+  # Two via columns under each strap, as in the partition, so the stacks
+  # leave the strip's routing tracks free.
+  add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns 2
   add_pdn_connect -grid core -layers [list $top_strap_layer $supply_layer]
 
   # Partitions

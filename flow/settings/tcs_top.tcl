@@ -58,8 +58,10 @@ set hold_margin 0.1
 # Metal5 they overflowed 37 horizontal gcell edges there by one or two
 # tracks, so the horizontal layers keep almost no reserve. Metal2 at 0.3 left
 # one gcell over, under the via stacks of a TopMetal1 strap west of partition
-# 2's bus pins. Metal4 and TopMetal1 keep none, as in the partition.
-set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# 2's bus pins. Metal4 and TopMetal1 keep none, as in the partition. Metal3
+# keeps none either, because at 0.05 one gcell at the east pair's edge wanted
+# 30 horizontal tracks where it offered 29.
+set route_adjustments {Metal2 0.1 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_start_slack -0.1
