@@ -110,6 +110,26 @@ the macros.
      - 1 gcell
      -
      -
+   * - `Routing <routing.rst>`_
+     - 6d67840
+     - partition
+     - sign-off run
+     - +0.807
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 277,385
+   * - `Routing <routing.rst>`_
+     - 6d67840
+     - top
+     - sign-off timing and layout checks
+     - +0.417
+     - 0
+     - +0.018
+     - 0
+     - not run
+     - 288,520
 
 Other records:
 

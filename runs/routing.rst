@@ -1,5 +1,5 @@
-First routing and sign-off of the partition
-===========================================
+Routing and sign-off runs
+=========================
 
 The clock tree, routing and finishing stages (commit e6d3f38) were first run
 on the RTL of commit 9f61081, before the clock-gate change below. Both levels
@@ -88,8 +88,8 @@ Routing after the change
 With the new netlist the partition's global route ended with one overflowing
 gcell, one vertical track over (capacity 10, usage 11) at 403 um, 130 um,
 among the router's multiplexers near the south edge. The flow stops before
-detailed routing on any overflow, so the layout and the whole sign-off run at
-the current commit stop there.
+detailed routing on any overflow, so the layout stopped there from commit
+1633092 to 32d254e.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +112,64 @@ the current commit stop there.
 
 None of these cleared the overflow. The first two were taken back (commit
 32d254e) and the third was never committed. A scratch run of the routing
-stage with its overflow check lifted, outside the flow, finished detailed routing of that layout with no router
-violation, setup +0.483 ns and hold +0.085 ns, so the one track is within
-what the detailed router resolves. The flow's rule stands, and the item stays
-open until global routing itself is clean, most likely through the supply
-straps and cell density over the router's area.
+stage with its overflow check lifted, outside the flow, finished detailed
+routing of that layout with no router violation, setup +0.483 ns and hold
++0.085 ns, so the one track was within what the detailed router resolves,
+but the flow's rule stood.
+
+The cause was the via stacks from the Metal1 rails to the 4 um TopMetal1
+straps, which took about a third of the vertical Metal2 and Metal4 tracks
+under every strap. Commits 41a1691 (partition) and 6d67840 (top) limit each
+stack to two via columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Overflow at global route
+     - Setup WNS, final (ns)
+     - Hold WNS, final fast (ns)
+     - Router violations
+   * - 41a1691, partition grid with two via columns
+     - partition
+     - 0
+     - +0.794
+     - +0.071
+     - 0
+   * - 41a1691, top grid unchanged
+     - top
+     - 176 (152 horizontal on Metal3 at the strip's bottom)
+     -
+     -
+     -
+   * - top grid with two via columns (scratch run)
+     - top
+     - 1 (29 tracks offered, 30 wanted)
+     -
+     -
+     -
+   * - 6d67840, and no Metal3 reserve at the top
+     - top
+     - 0
+     - +0.697
+     - +0.120
+     - 0
+
+The whole sign-off run of the partition on the layout of commit 6d67840
+passed every check, gate-level simulation from random starts included::
+
+    setup_slack_func_slow_1p08V_125C_ns   0.807
+    hold_slack_func_fast_1p32V_m40C_ns    0.069
+    hold_slack_ns (shift, fast)           0.027
+    clock_skew_ns 0.130   router_violations 0   drc_violations 0
+    power_mw 5.71   ir_drop_pct 0.030   utilisation_pct 55.7
+
+The only item left was record, since runs/signoff.csv had no row yet. The
+top's timing, clock, electrical, routing, antenna, placement, macro, grid,
+corner and parasitic checks passed on its layout of the same commit, with
+setup +0.417 ns at the slow corner, hold +0.145 ns in functional mode and
++0.018 ns in shift mode at the fast corner, and clock skew 0.215 ns.
 
 Idle power
 ----------
