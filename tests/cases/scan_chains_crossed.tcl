@@ -13,8 +13,9 @@ set statements [split [read $file] ";"]
 close $file
 
 # Drivers of nets
-# A scan flop drives its Q net, a buffer or delay cell (A to X) passes its
-# input on, and an assign makes an alias.
+# A scan flop drives its Q net, a buffer, delay cell or inverter passes its
+# input on (repair splits chain links into inverter pairs), and an assign
+# makes an alias.
 foreach index [lsearch -all -regexp $statements {\.SCD\(}] {
   set text [lindex $statements $index]
   regexp {\.Q\(([^()]*)\)} $text -> q_net
@@ -23,9 +24,9 @@ foreach index [lsearch -all -regexp $statements {\.SCD\(}] {
   set scan_input($index) [string trim $scan_net]
   set scan_text($index) $scan_net
 }
-foreach index [lsearch -all -regexp $statements {^\s*sg13g2_(buf|dlygate)}] {
+foreach index [lsearch -all -regexp $statements {^\s*sg13g2_(buf|dlygate|inv)}] {
   set text [lindex $statements $index]
-  if {[regexp {\.A\(([^()]*)\)} $text -> input] && [regexp {\.X\(([^()]*)\)} $text -> out]} {
+  if {[regexp {\.A\(([^()]*)\)} $text -> input] && [regexp {\.[XY]\(([^()]*)\)} $text -> out]} {
     set passes([string trim $out]) [string trim $input]
   }
 }
