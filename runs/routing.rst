@@ -171,6 +171,20 @@ corner and parasitic checks passed on its layout of the same commit, with
 setup +0.417 ns at the slow corner, hold +0.145 ns in functional mode and
 +0.018 ns in shift mode at the fast corner, and clock skew 0.215 ns.
 
+The partition's whole run was then repeated with ``--record`` on the same
+layout, in a clean clone of commit db92099, which wrote ``runs/signoff.csv``.
+Its verdict::
+
+    PASS  slack 42 of 42   clocks 16 of 16   electrical 19 of 19
+    PASS  gatesim 24 of 24   equiv 6 of 6   rtl 7 of 7   crossings 5 of 5
+    PASS  drc 3 of 3   lvs 10 of 10   ir 2 of 2   power 4 of 4
+    PASS  bench 16 of 16   coverage 3 of 3   mutants 2 of 2
+    SIGNOFF PASS tcs_partition: 27 passed; not applicable: lock, frozen,
+    rebuilt, levels, goals, faults, record
+
+The lock check was not applicable there only because the clone had no locked
+limits beside it. In the project's own checkout ``signoff lock`` passes.
+
 Idle power
 ----------
 
