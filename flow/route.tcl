@@ -105,8 +105,11 @@ global_route -congestion_report_file $route_dir/congestion.rpt -allow_congestion
 # The repaired design is routed again from scratch, because an incremental
 # route keeps the first route's congestion markers and its report then
 # counts edges that are no longer over.
+# Capacitance and slew get a fifth in hand, because the extracted detailed
+# route is longer than the global route's estimate. Without it one buffer at
+# the top read 316 fF against its limit of 300 after extraction.
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
