@@ -20,6 +20,7 @@ include flow/layout.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/power.mk
+-include scripts/layout_checks.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
