@@ -103,6 +103,7 @@ signoff: synth
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
+	$(MAKE) layout-checks || status=1; \
 	exit $$status
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
