@@ -103,14 +103,14 @@ run record in the runs folder gives the outcome.
      - minor
      - Made. A cell whose parity fails is never packed, and the header's
        buffer error bit is set.
-     - Not testable at the ports, since the testbench cannot flip a stored
-       bit. Listed as untested.
+     - ``+test=parity`` in the probe build of the bench, which flips
+       stored bits in the macro model (``make check-probes``)
    * - ``ring_rst_n`` just after an update lets held registers copy clearing
        shift stages.
      - minor
      - Made. The core domain drops a pending load when it sees the ring
-       reset, and the interface page gives the wait.
-     - ``+test=ring_reset``
+       reset, and an issued load holds off the clear (second review below).
+     - ``+test=ring_reset``, ``+test=load_reset``
    * - Lane count 0 gives a negative budget.
      - minor
      - Made. 0 is read as 1.
@@ -154,3 +154,67 @@ run record in the runs folder gives the outcome.
      - Made. The top's IR sources are the ends of its TopMetal2 straps on the
        west and east edges, where chip integration feeds the block.
      - Top IR analysis
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked six more cases
+through it. The specification had already moved away from the plan on four of
+them. The other two changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - If word N is written only in crossing N+2 from one write-data
+       register, a crossing N+1 longer than about five cycles lets word N+1
+       overwrite word N before its write.
+     - serious
+     - Already handled. Word N is written in the third cycle of crossing N+1
+       and replaced only at ``t(N+1) + 5``, whatever the length of N+1.
+     - ``+test=gap``; specification, section Why the phases hold
+   * - A ring reset in the middle of a load clears the shift stages while
+       some units still copy them, so a crossing runs on a mixture of old
+       settings, new settings and zeros.
+     - serious
+     - Made. ``load_active`` holds off the clear of the stages from the
+       load request until the last copy, and a four-edge wait before a load
+       is issued lets the core domain see a reset that came earlier and drop
+       the load. ``ring_out`` falls at once, and the ring reset must last
+       150 ns.
+     - ``+test=load_reset``
+   * - Loads that ride with the crossing's data through the datapath stall
+       when its clock is stopped, so one update cannot wake the block, and a
+       disabling load never completes and keeps the held gate open.
+     - serious
+     - Already handled. The load flag's delays run on the free branch, the
+       held copies have their own gate opened for one cycle per load, and the
+       datapath gate opens from the new enable.
+     - ``+test=load_idle``, whose gate part runs in the probe build,
+       ``+test=enable``, ``+test=core_reset``
+   * - With the strobes stopped, a load waits for the next strobe, so no
+       wait in ring cycles protects it and the user cannot tell when to shift
+       again.
+     - serious
+     - Made. A request that finds no strobe in eight edges loads without
+       one, when no earlier crossing still reads the configuration. Every
+       load is then done within 18 core cycles of the update.
+     - ``+test=load_gap``
+   * - The plan votes the bunch counter by word in one place and bit by bit
+       in another. Headers 0000, 0001, 0010 and 0100 fail the word vote and
+       pass the bit vote.
+     - minor
+     - Already handled. The specification votes by word, three of four, at
+       both levels.
+     - ``+test=vote``
+   * - After a parity error the header count given by the selection formula
+       exceeds the cells sent, and it is open whether a failed cell uses up
+       tie allowance.
+     - minor
+     - Already handled for the count, which counts the cells sent. Settled
+       for the allowance: a failed cell uses none of it.
+     - ``+test=parity`` in the probe build (``make check-probes``)

@@ -50,6 +50,13 @@ straps across the die, and chip integration feeds them at their ends on the
 west and east edges. The static IR drop limit of 3% of the supply is shared as
 1.0% in the top and 2.0% inside a partition, measured from those strap ends.
 
+A flat DRC of the block, or of the chip, with the kit's deck reports 12,288
+``metal1_pin_Offgrid`` markers inside the 12 SRAMs. They come from one Metal1
+pin shape of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, which lies 1 nm off
+the 5 nm grid and is placed 256 times in each macro. The GDS of the macro is
+the kit's own, unchanged. The block's sign-off reads the SRAMs as black boxes
+and is clean.
+
 Clocks and resets
 -----------------
 
@@ -57,6 +64,8 @@ Clocks and resets
 are asynchronous and active low, and are released through synchronizers
 inside the block, so the chip needs no reset synchronizer for them. In scan
 mode the resets come straight from the ports.
+
+``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles (150 ns).
 
 Port timing
 -----------

@@ -189,9 +189,14 @@ no value. The top takes the value that at least three partitions report. If
 there is none, the vote failure bit is set and the bunch field is 0.
 
 The buffer error bit is set when any partition found a parity error in the
-crossing's buffer word, or found the word or its cutoff entry missing. A cell
-whose parity fails is not sent. A partition whose word or cutoff entry is
-missing sends no cells.
+crossing's buffer word, or found the word or its cutoff entry missing. A
+partition whose word or cutoff entry is missing sends no cells. A cell whose
+parity fails is not sent and uses none of its partition's allowance, so the
+partition sends its first ``R_p`` candidates of bin ``c`` with good parity.
+The allowances themselves come from the histograms, which counted the cell
+before it was stored. For example, with ``R_p = 2`` and three candidates in
+bin ``c`` of which the first fails, the other two are sent. The cell count
+then counts only the cells sent.
 
 The short crossing bit is set when a strobe came fewer than three cycles after
 the strobe that started this crossing (see below).
@@ -292,23 +297,25 @@ old contents, stage 963 first.
 
 Shifting changes nothing that the datapath uses. A pulse on ``ring_update``
 copies the ring into the working configuration. ``ring_update`` is seen by a
-synchronizer in the core domain, which acts on its rising edge. Let crossing M
-be the first crossing whose strobe is accepted at a later edge than the one at
-which the synchronizer's output rises. Every unit then switches to the new configuration
-from crossing M+1 on, so each crossing runs on one configuration in all four
-partitions, and a frame always leaves on the lane count that chose its cells.
-Because the synchronizer takes two or three core cycles, an update that arrives
-within a cycle of the point above may apply from either of two neighbouring
-crossings. A bench must accept both.
+synchronizer in the core domain, which acts on its rising edge. Let ``e`` be
+the edge at which the synchronizer's output rises, and crossing M the first
+crossing whose strobe is sampled at ``e + 4`` or later. Every unit then
+switches to the new configuration from crossing M+1 on, so each crossing runs
+on one configuration in all four partitions, and a frame always leaves on the
+lane count that chose its cells. Because the synchronizer takes two or three
+core cycles, an update that arrives within a cycle of the point above may apply
+from either of two neighbouring crossings. A bench must accept both.
 
-The last unit loads 10 core cycles after the strobe of crossing M. With strobes
-every three or four cycles, every load is done within 18 core cycles (131 ns)
-of the moment ``ring_update`` rises at the port. With the 25 ns input budget
-added, the ring must not shift in the four ``ring_clk`` cycles (200 ns) that
-follow the edge which raises ``ring_update``. A shift inside that wait can put partly shifted
-values into some units. Their configuration is then undefined until the next
-update. With the strobes stopped, the load waits for the next strobe, and the
-ring must not shift until 18 core cycles after that strobe.
+When no strobe is sampled from ``e + 4`` to ``e + 11``, the configuration is
+loaded without a crossing at edge ``e + 12``, and every crossing whose strobe
+is sampled at ``e + 12`` or later runs on it. The crossings before it have left
+every unit that reads the configuration by then. In both cases the last unit
+reads the ring 15 core cycles after ``e``, so every load is done within 18 core
+cycles (131 ns) of the moment ``ring_update`` rises at the port, whether
+strobes come or not. With the 25 ns input budget added, the ring must not shift
+in the four ``ring_clk`` cycles (200 ns) that follow the edge which raises
+``ring_update``. A shift inside that wait can put partly shifted values into
+some units. Their configuration is then undefined until the next update.
 
 All held configuration is zero after a core reset: the datapath is off, the
 lane count is 0 (one lane) and every routing select and constant is 0.
@@ -327,6 +334,9 @@ update is taken, which is the load at ``s(M+1) + 1``. Frames still in flight
 are dropped. The clock gates close one crossing later, after the lanes have
 loaded their zeros.
 
+For a load without a crossing, M+1 in both rules is the first crossing whose
+strobe is sampled at ``e + 12`` or later.
+
 Resets
 ------
 
@@ -341,11 +351,17 @@ at the first edge after the core reset synchronizer releases is accepted as
 crossing 0.
 
 ``ring_rst_n`` alone clears every ring stage and holds ``ring_out`` low. The
-held configuration and the datapath run on. A load that is pending when the
-core domain sees the ring reset (within three core cycles of its assertion) is
-dropped. A ``ring_update`` must not be asserted while ``ring_rst_n`` is low or
-in the wait above. A shift at the first ``ring_clk`` edge after the ring reset
-synchronizer releases is taken.
+held configuration and the datapath run on. It must stay low for at least three
+``ring_clk`` cycles (150 ns). A load is dropped when the core domain sees the
+ring reset (within three core cycles of its assertion) before the edge that
+issues it, that is the edge after the strobe of crossing M is sampled, or
+``e + 12``. The configuration then stays as it was. A load that is issued runs
+to the end on the values that the ring held before the reset, and the stages
+are cleared once it is done, at most 16 core cycles after ``e``. A reset that
+lands within three core cycles before the issuing edge may go either way, and
+a bench must accept both, but never a mixture. A ``ring_update`` must not be
+asserted while ``ring_rst_n`` is low. A shift at the first ``ring_clk`` edge
+after the ring reset synchronizer releases is taken.
 
 While either reset is asserted, no port takes a transfer: link words, strobes
 and ring shifts are ignored and the lanes stay at zero.
@@ -363,8 +379,14 @@ Where requests meet
        reads in the second, so they never meet. The order is fixed and is not
        visible at the ports.
    * - Ring update in the crossing in which it lands
-     - It applies from the next crossing, or the one after if it lands within
-       a cycle of the strobe.
+     - It applies from crossing M+1 as defined under Register ring, or from a
+       neighbouring crossing if it lands within a cycle of the strobe.
+   * - Ring update with the strobes stopped
+     - Loaded without a crossing 12 edges after the synchronizer's output
+       rises, and used by every later crossing.
+   * - Ring reset during a load
+     - The load is dropped or completed, never split, and the stages are
+       cleared after it.
    * - ``counter_reset`` with a strobe
      - The crossing takes number 0.
    * - Strobe less than three cycles after the last
@@ -372,7 +394,8 @@ Where requests meet
    * - Core reset alone
      - Core state and configuration to reset values; ring stages kept.
    * - Ring reset alone
-     - Ring stages cleared; datapath runs on with its configuration.
+     - Ring stages cleared and ``ring_out`` low. The datapath runs on with its
+       configuration.
    * - Strobe in the first cycle after the core reset ends
      - Accepted as crossing 0.
    * - Ring shift in the first cycle after the ring reset ends

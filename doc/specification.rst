@@ -128,7 +128,12 @@ Partition ports
    * - ``config_load``
      - in
      - 1
-     - with ``crossing_start``: load the held configuration in this crossing
+     - with ``crossing_start``: load the held configuration in this crossing.
+       Alone: load it at the next edge
+   * - ``load_active``
+     - in
+     - 1
+     - a load is under way, so the ring reset must not clear the shift stages
    * - ``datapath_enable``
      - in
      - 1
@@ -307,9 +312,11 @@ Every path above is a plain one-cycle path. No multicycle exception is needed.
 Configuration load
 ~~~~~~~~~~~~~~~~~~
 
-Crossing control synchronizes ``ring_update`` once and raises ``config_load``
-with the next ``crossing_start`` (crossing M). Each unit loads its held copy
-after the last use for crossing M and before the first use for M+1:
+Crossing control synchronizes ``ring_update`` once. Its rising edge sets a
+load request, which waits at least four edges and then goes out as
+``config_load`` with the next ``crossing_start`` (crossing M). Each unit loads
+its held copy after the last use for crossing M and before the first use for
+M+1:
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +344,32 @@ after the last use for crossing M and before the first use for M+1:
 
 The lane count that chose a crossing's cells travels with the crossing to the
 frame unit in the header table, so a change never splits a frame.
+
+When the request has waited eleven edges and no strobe is accepted,
+``config_load`` goes out alone. The top copies its held register at that edge
+already, since its gate enable comes straight from the request, and the
+partitions copy theirs at the next edge, when they see ``config_load`` without
+``crossing_start``. A strobe accepted right after finds every copy in place.
+Its router loads at ``t + 1``, after the partitions' copy, and the datapath
+gates, which follow the new enable one edge later, pass the edge at ``t + 1``
+that starts its second phase. The last crossing before the request was sampled
+more than ten edges earlier and has used the routing table, the constants, the
+enable and the lane count by then. The lane count still moves into the cutoff
+unit nine edges after ``config_load``, before the first crossing needs it at
+``t + 9``.
+
+Clearing the ring while a unit copies it would give that unit zeros or a mix
+of bits. Crossing control therefore raises ``load_active`` with the request and
+holds it until the edge after the partitions' copy, at most 15 cycles. In each
+segment the shift stages have a reset synchronizer of their own, whose input
+is ``ring_rst_n`` or ``load_active``, so a ring reset clears them only when no
+load is under way. ``ring_out`` and the shift gate follow the ring's plain
+reset synchronizer, so the output falls and shifting stops at once. A ring
+reset that comes just before ``load_active`` rises clears the stages at once,
+but crossing control sees it through its synchronizer within three edges,
+before the four-edge wait ends, and drops the request. The interface's minimum
+ring reset of 150 ns outlasts the longest hold-off of about 110 ns, so the
+stages are always cleared before the reset ends.
 
 Buffer
 ------
@@ -452,8 +485,9 @@ a ``tcs_reset_sync`` in their own domain at each level. Every flip-flop has an
 asynchronous reset. The core reset clears the crossing index, so the first
 crossing after it has index 0.
 
-The load flag is dropped when the core domain sees the ring reset through its
-own ``tcs_sync``.
+A load request is dropped when the core domain sees the ring reset through its
+own ``tcs_sync`` before the request is issued. An issued load runs to the end,
+and the shift stages are cleared after it (see Configuration load).
 
 Clock-domain crossings
 ----------------------
@@ -470,6 +504,10 @@ Clock-domain crossings
    * - ``ring_rst_n`` (released)
      - crossing control
      - two-stage synchronizer, drops a pending load
+   * - ``load_active`` from crossing control
+     - the shift stages' reset synchronizers
+     - reset: holds off the assertion of the stages' reset, released by a
+       two-stage synchronizer on ``ring_clk``
    * - ring shift stages
      - held copies on ``core_clk``
      - qualified: loaded only by the load flag, whose source is the
@@ -533,7 +571,7 @@ margin.
      - 3.5 ns in and out
      - 1.0 ns outside, 2.5 ns for the wire from the east edge
      - 3.55 ns
-   * - ``core_rst_n``, ``ring_rst_n``
+   * - ``core_rst_n``, ``ring_rst_n``, ``load_active``
      -
      - 3.5 ns to the synchronizers
      - the rest of one core cycle from the west pins
@@ -969,6 +1007,33 @@ each spoiled item.
        ``ring_clk``, every flop in a chain, no inversion, no chain ending on a
        synchronizer's first stage
      - chains 16 to 18 and 19, likewise
+
+Three more checks read the final layouts (``make layout-checks``), each with a
+selftest that must fail on a case in ``tests/cases``.
+
+*Flat timing.* We time ``tcs_top`` flat in OpenSTA, with the final partition
+netlist and its SPEF in all four instances, the top's SPEF, and the nets that
+cross a partition edge joined at the partition pin, so that no edge net loses
+the wire of one side. Each mode runs at the slow and the fast corner in a
+session of its own, with the SDC, the built tree's mean arrival, propagated
+clocks and the 5% derates. The check fails when a driver with loads has no
+parasitics, when the SDC warns, or when setup or hold slack is negative. The
+selftest sets the core clock to 5 ns and must fail setup.
+
+*Clock trees.* For each clock, at both corners, the check gives the arrival
+range at the register and SRAM clock pins of the partition alone and of the
+flat top, which is the insertion delay, and its spread, which is the skew,
+gated branches included. We take the skew from the arrivals, because
+``report_clock_skew`` reads far more on this design. No limit is set on
+either figure, so the check fails when a clock is not propagated, a figure is
+missing, or a register clock pin has no clock. The selftest opens the clock
+pin of one link register.
+
+*Partition row.* On the top the check requires four partitions in one row,
+channels between neighbours of at most 30 um, and every link pin and link
+port on the south edge. On the partition it reports the utilization setting,
+which must be 52%, and the final utilization of cells and SRAMs over the core.
+The selftest moves the last partition 10 um east.
 
 A trial global route of both placed levels, outside the flow, with half of
 Metal2 and 30% of Metal3 to TopMetal1 held back, found 48 gcell edges over that

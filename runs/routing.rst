@@ -229,10 +229,14 @@ hold +0.129 ns (func, fast) and +0.094 ns (shift, fast), clock skew 0.120 ns,
 clock latency 2.94 ns, port skew 0.080 ns, 20,541 cells. Its whole run did not
 finish in this session. What it had shown by then:
 
-* DRC: 12,288 ``metal1_pin_Offgrid`` markers, a count that looks capped. The
-  kit's own SRAM GDS has 571 of its 16,643 Metal1 pin shapes off the 5 nm
-  grid. The partition's run treats the SRAM as a black box, but at the top it
-  sits inside the partition's GDS and is checked.
+* DRC: 12,288 ``metal1_pin_Offgrid`` markers. They all come from one Metal1
+  pin shape of the kit's cell ``RM_IHPSG13_1P_BLDRV``, 1 nm off the 5 nm grid,
+  which each SRAM places 256 times, with four off-grid corners each (1,024
+  markers a macro, 12 macros). The partition's run treats the SRAM as a black
+  box. The top treats the partition as one only when a partition run with
+  passing DRC and LVS on the same GDS stands beside it, and the partition run
+  of that day was on another layout, so the SRAMs were checked. A later top
+  run with the partition's passing run beside it gave 0 markers.
 * crossings: ``core_rst_n reaches u_partition_N.core_rst_n, which is no
   flip-flop``. The top's crossing entries must cover the partitions' reset
   pins.
