@@ -51,7 +51,9 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 # Both resets are asserted asynchronously and released by a synchronizer in
 # their own domain, so the raw ports get a bound instead of a clock. The top
 # spends the rest of one core cycle bringing them here from its west edge.
-set resets [get_ports {core_rst_n ring_rst_n}]
+# load_active only holds off the ring reset of the shift stages, through the
+# same kind of synchronizer, and takes the same bound.
+set resets [get_ports {core_rst_n ring_rst_n load_active}]
 set_max_delay 3.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -32,7 +32,7 @@ set ring [at_mean_arrival ring_clk]
 # core_clk: data ports, the core reset and chains 0 to 2
 # With scan_mode high the core reset goes straight to every core register, so
 # it is timed here like any other input.
-set core_inputs [get_ports {link_data* crossing_start crossing_index* config_load datapath_enable cutoff_* core_rst_n scan_in[0] scan_in[1] scan_in[2]}]
+set core_inputs [get_ports {link_data* crossing_start crossing_index* config_load load_active datapath_enable cutoff_* core_rst_n scan_in[0] scan_in[1] scan_in[2]}]
 set core_outputs [get_ports {hist_* packed_* scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core -max 15.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs

@@ -85,3 +85,11 @@ set_output_delay {*}$ring -min 0.0 $ring_scan_out
 # and drop the hold check.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Crossing core_clk to ring_clk
+# load_active from crossing control only holds off the assertion of the shift
+# stages' ring reset, and the stages' own reset synchronizer releases it on
+# ring_clk. It needs a bounded delay, so that the hold-off ends within a core
+# cycle of the last copy, and no phase.
+set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -242,7 +242,7 @@ if {$level eq "tcs_partition"} {
       lappend controls [$bterm getName]
     }
   }
-  set order {core_clk core_rst_n crossing_start crossing_index* config_load datapath_enable
+  set order {core_clk core_rst_n crossing_start crossing_index* config_load load_active datapath_enable
              ring_clk ring_rst_n ring_shift ring_in ring_out scan_en scan_mode scan_in* scan_out*}
   set ordered {}
   foreach pattern $order {

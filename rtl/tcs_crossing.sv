@@ -2,7 +2,10 @@
 // three edges after the last accepted one starts a crossing, and one edge later
 // crossing_start goes out with the crossing index and the load flag. A strobe
 // that comes earlier only marks the crossing in progress as short. A rising
-// ring_update leaves a load request pending until the next accepted strobe.
+// ring_update leaves a load request pending until a strobe is accepted four or
+// more edges later, or issues it alone after eleven edges without one. The
+// request holds off the ring reset's clear of the shift stages until the
+// partitions have copied them.
 module tcs_crossing (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -15,6 +18,8 @@ module tcs_crossing (
   output logic        crossing_start,
   output logic [7:0]  crossing_index,
   output logic        config_load,
+  output logic        held_load,
+  output logic        load_active,
   output logic [11:0] crossing_number,
   output logic        short_crossing,
   output logic        lane_count_load,
@@ -31,6 +36,10 @@ module tcs_crossing (
   logic       update_rise;
   logic       ring_running;
   logic       load_pending;
+  logic [3:0] load_wait;
+  logic       load_issue;
+  logic       load_alone;
+  logic       load_pending_next;
   logic [3:0] load_age;
 
   // Port sampling
@@ -123,15 +132,39 @@ module tcs_crossing (
   assign update_rise = update_synced && !update_previous;
 
   // Load request
-  // A rise in the same cycle as an accepted strobe belongs to the next
-  // crossing, so it stays pending while the older request goes out.
+  // The four-edge wait lets the ring reset synchronizer report a reset that
+  // came before load_active could hold off the clear. A rise at the edge that
+  // issues a request starts the next one.
+  assign load_issue        = ring_running && load_pending && strobe_accepted && load_wait >= 4'd4;
+  assign load_alone        = ring_running && load_pending && !strobe_accepted && load_wait == 4'd11;
+  assign load_pending_next = ring_running && (update_rise || (load_pending && !load_issue && !load_alone));
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       load_pending <= 1'b0;
+      load_wait    <= '0;
       config_load  <= 1'b0;
     end else begin
-      load_pending <= ring_running && (update_rise || (load_pending && !strobe_accepted));
-      config_load  <= ring_running && load_pending && strobe_accepted;
+      load_pending <= load_pending_next;
+      load_wait    <= (load_pending && !load_issue && !load_alone) ? load_wait + 4'd1 : 4'd1;
+      config_load  <= load_issue || load_alone;
+    end
+  end
+
+  // The top copies its held register one edge after a load with a crossing,
+  // and at once for a load without one, so that a strobe accepted right
+  // after it finds the new enable.
+  assign held_load = (config_load && crossing_start) || load_alone;
+
+  // Load under way
+  // The partitions copy the ring three edges after a load with a crossing
+  // and one edge after a load without one.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_active <= 1'b0;
+    end else begin
+      load_active <= load_pending_next || load_issue || load_alone || config_load
+                     || load_age == 4'd1 || load_age == 4'd2;
     end
   end
 

@@ -12,6 +12,7 @@ module tcs_partition (
   input  logic         crossing_start,
   input  logic [7:0]   crossing_index,
   input  logic         config_load,
+  input  logic         load_active,
   input  logic         datapath_enable,
   input  logic         cutoff_valid,
   input  logic [2:0]   cutoff_index,
@@ -52,6 +53,16 @@ module tcs_partition (
     .rst_n_out(ring_reset_n)
   );
 
+  // The shift stages' reset waits while the top copies them
+  logic ring_clear_n;
+
+  tcs_reset_sync u_ring_clear (
+    .clk      (ring_clk),
+    .rst_n_in (ring_rst_n | (load_active & ~scan_mode)),
+    .scan_mode(scan_mode),
+    .rst_n_out(ring_clear_n)
+  );
+
   // Gate enables
   // The datapath gate stays open until the crossing after the enable falls,
   // so the valid bits are cleared before the clock stops. The load flag is
@@ -60,6 +71,7 @@ module tcs_partition (
   logic gate_enable;
   logic load_delayed;
   logic config_load_now;
+  logic held_load;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -73,14 +85,19 @@ module tcs_partition (
     end
   end
 
+  // A load without a crossing copies the ring at the next edge
+  assign held_load = config_load_now | (config_load & ~crossing_start);
+
   // Datapath clock
   // The gate is also open while the core reset is asserted, so that every
   // register behind it is reset even when the reset was low from power-up.
+  // The enable opens it directly, because after a load without a crossing
+  // the link register must take the words of a strobe accepted at once.
   logic datapath_clk;
 
   tcs_clock_gate u_datapath_gate (
     .clk        (core_clk),
-    .enable     (gate_enable | ~core_reset_n),
+    .enable     (gate_enable | datapath_enable | ~core_reset_n),
     .test_enable(scan_mode),
     .gated_clk  (datapath_clk)
   );
@@ -93,12 +110,13 @@ module tcs_partition (
   ) u_ring (
     .ring_clk  (ring_clk),
     .ring_rst_n(ring_reset_n),
+    .ring_clear_n(ring_clear_n),
     .ring_shift(ring_shift),
     .ring_in   (ring_in),
     .ring_out  (ring_out),
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
-    .load      (config_load_now),
+    .load      (held_load),
     .held      (held),
     .scan_mode (scan_mode)
   );

@@ -29,6 +29,9 @@ module tcs_top (
   logic              crossing_start;
   logic [7:0]        crossing_index;
   logic              config_load;
+  logic              held_load;
+  logic              load_active;
+  logic              ring_clear_n;
   logic [11:0]       crossing_number;
   logic              short_crossing;
   logic              lane_count_load;
@@ -87,6 +90,14 @@ module tcs_top (
     .rst_n_out(ring_reset_n)
   );
 
+  // The shift stages' reset waits while a load copies them
+  tcs_reset_sync u_ring_clear (
+    .clk      (ring_clk),
+    .rst_n_in (ring_rst_n | (load_active & ~scan_mode)),
+    .scan_mode(scan_mode),
+    .rst_n_out(ring_clear_n)
+  );
+
   // Crossing control
   tcs_crossing u_crossing (
     .core_clk            (core_clk),
@@ -100,6 +111,8 @@ module tcs_top (
     .crossing_start      (crossing_start),
     .crossing_index      (crossing_index),
     .config_load         (config_load),
+    .held_load           (held_load),
+    .load_active         (load_active),
     .crossing_number     (crossing_number),
     .short_crossing      (short_crossing),
     .lane_count_load     (lane_count_load),
@@ -126,6 +139,7 @@ module tcs_top (
     .crossing_start  (crossing_start),
     .crossing_index  (crossing_index),
     .config_load     (config_load),
+    .load_active     (load_active),
     .datapath_enable (held_enable),
     .cutoff_valid    (west_cutoff_valid),
     .cutoff_index    (west_cutoff_index),
@@ -155,6 +169,7 @@ module tcs_top (
     .crossing_start  (crossing_start),
     .crossing_index  (crossing_index),
     .config_load     (config_load),
+    .load_active     (load_active),
     .datapath_enable (held_enable),
     .cutoff_valid    (west_cutoff_valid),
     .cutoff_index    (west_cutoff_index),
@@ -184,6 +199,7 @@ module tcs_top (
     .crossing_start  (crossing_start),
     .crossing_index  (crossing_index),
     .config_load     (config_load),
+    .load_active     (load_active),
     .datapath_enable (held_enable),
     .cutoff_valid    (east_cutoff_valid),
     .cutoff_index    (east_cutoff_index),
@@ -213,6 +229,7 @@ module tcs_top (
     .crossing_start  (crossing_start),
     .crossing_index  (crossing_index),
     .config_load     (config_load),
+    .load_active     (load_active),
     .datapath_enable (held_enable),
     .cutoff_valid    (east_cutoff_valid),
     .cutoff_index    (east_cutoff_index),
@@ -239,12 +256,13 @@ module tcs_top (
   ) u_ring (
     .ring_clk  (ring_clk),
     .ring_rst_n(ring_reset_n),
+    .ring_clear_n(ring_clear_n),
     .ring_shift(ring_shift),
     .ring_in   (partition_ring[3]),
     .ring_out  (ring_out),
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
-    .load      (config_load),
+    .load      (held_load),
     .held      (held),
     .scan_mode (scan_mode)
   );

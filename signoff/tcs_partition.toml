@@ -80,6 +80,12 @@ modes = ["shift"]
 reason = "scan_mode routes each reset straight from its port to the registers, so the tester controls it"
 
 [[crossing]]
+scheme = "reset"
+from = ["load_active"]
+modes = ["func"]
+reason = "load_active from the top's crossing control only holds off the assertion of the shift stages' ring reset, which the tcs_reset_sync u_ring_clear releases on ring_clk"
+
+[[crossing]]
 scheme = "static"
 from = ["u_ring.stages*"]
 to = ["u_ring.held*"]
