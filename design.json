@@ -37,15 +37,15 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_update",
+      "+test=core_reset,load_idle",
+      "+test=ring_reset,load_reset",
+      "+test=ring_update,load_gap",
       "+test=lanes",
-      "+test=ties",
+      "+test=ties,vote",
       "+test=sparse",
       "+test=enable",
       "+test=counter_reset",
-      "+test=short",
+      "+test=short,gap",
       "+test=buffer_fill"
     ]
   },

@@ -71,3 +71,40 @@ check-cutoff-latency-selftest: $(SRAM)/MANIFEST
 	  tail -5 $(CHECKS)/cutoff_latency_selftest/sim.log; echo "check-cutoff-latency-selftest: FAIL, the check did not fail on $(CUTOFF_LATENCY_CASE)"; exit 1; \
 	fi
 	@echo "check-cutoff-latency-selftest: PASS, the check measured and failed $(CUTOFF_LATENCY_CASE)"
+
+# Bench runs that look inside the design
+# The parity run flips stored bits in the SRAM model and the gate part of
+# load_idle reads the clock gates' enables, so the bench is built with
+# TCS_INTERNAL_PROBES. Sign-off runs the bench at the ports only.
+PROBE_RUNS := parity load_idle
+PROBE_BENCH := -DTCS_INTERNAL_PROBES $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Probe run: $(1) folder, $(2) RTL files, $(3) test
+probe_run = mkdir -p $(1); printf '%s\n' -DFUNCTIONAL $(PROBE_BENCH) $(2) tb/tcs_model_pkg.sv tb/tcs_tb.sv > $(1)/files.f; \
+	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/files.f --top tcs_tb +test=$(3) > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status
+
+.PHONY: check-probes check-probes-selftest
+own-checks: check-probes check-probes-selftest
+check-probes: $(SRAM)/MANIFEST
+	@status=0; for run in $(PROBE_RUNS); do \
+	  rm -rf $(CHECKS)/probes/$$run; \
+	  $(call probe_run,$(CHECKS)/probes/$$run,$(rtl_tcs_top),$$run); \
+	  if [ "$$(cat $(CHECKS)/probes/$$run/status)" != 0 ] || ! grep -q "^BENCH PASS" $(CHECKS)/probes/$$run/sim.log; then \
+	    grep "BENCH FAIL" $(CHECKS)/probes/$$run/sim.log | head -3; echo "check-probes: FAIL +test=$$run, exit $$(cat $(CHECKS)/probes/$$run/status)"; status=1; \
+	  else echo "check-probes: +test=$$run passed"; fi; \
+	done; exit $$status
+	@echo "check-probes: PASS"
+
+# The parity run must fail on a selector that ignores parity errors
+PROBES_CASE := tests/cases/parity_error_dropped.patch
+check-probes-selftest: $(SRAM)/MANIFEST
+	$(call check_patched_rtl,$(CHECKS)/probes_selftest,$(PROBES_CASE))
+	@rm -f $(CHECKS)/probes_selftest/sim.log
+	@$(call probe_run,$(CHECKS)/probes_selftest,$(call patched_rtl,$(CHECKS)/probes_selftest),parity)
+	@grep "BENCH FAIL" $(CHECKS)/probes_selftest/sim.log | head -2 || true
+	@if [ "$$(cat $(CHECKS)/probes_selftest/status)" = 0 ] && grep -q "^BENCH PASS" $(CHECKS)/probes_selftest/sim.log; then \
+	  echo "check-probes-selftest: FAIL, +test=parity passed $(PROBES_CASE)"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL" $(CHECKS)/probes_selftest/sim.log || { tail -5 $(CHECKS)/probes_selftest/sim.log; echo "check-probes-selftest: FAIL, the run did not finish"; exit 1; }
+	@echo "check-probes-selftest: PASS, +test=parity failed on $(PROBES_CASE)"

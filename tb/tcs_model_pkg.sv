@@ -143,8 +143,10 @@ package tcs_model_pkg;
   endfunction
 
   // Frame of one crossing
+  // A slot marked failed lost its parity in the buffer, and a partition marked missing lost its word
   function automatic tcs_result_t evaluate(logic [511:0] words, tcs_config_t config_value,
-                                           logic [11:0] number, logic short_crossing);
+                                           logic [11:0] number, logic short_crossing,
+                                           logic [3:0][15:0] failed = '0, logic [3:0] missing = '0);
     tcs_result_t result;
     int cutoff;
     int allowance;
@@ -169,7 +171,8 @@ package tcs_model_pkg;
     result.cutoff = 5'(cutoff);
     result.allowance = 4'(allowance);
 
-    // Allowance split by partition, then selection in slot order
+    // Allowance split by partition, then selection in slot order. The split follows the
+    // histograms, so a cell lost in the buffer still counts there but takes no allowance.
     remaining = allowance;
     for (int p = 0; p < 4; p++) begin
       int in_cutoff_bin;
@@ -180,14 +183,16 @@ package tcs_model_pkg;
       for (int j = 0; j < 16; j++) begin
         logic [7:0] code;
         logic send;
+        logic good;
         code = result.code[16*p + j];
+        good = !failed[p][j] && !missing[p];
         send = 0;
         if (code == 0)
           continue;
         if (code[7:3] > cutoff)
-          send = 1;
+          send = good;
         else if (code[7:3] == cutoff) begin
-          send = (taken < remaining);
+          send = good && (taken < remaining);
           taken += send;
           in_cutoff_bin++;
         end
@@ -209,7 +214,7 @@ package tcs_model_pkg;
     result.frame[206:203] = 4'(count);
     result.frame[202:199] = vote[4] ? vote[3:0] : 4'd0;
     result.frame[198] = !vote[4];
-    result.frame[197] = 1'b0;
+    result.frame[197] = (failed != 0) || (missing != 0);
     result.frame[196] = short_crossing;
     return result;
   endfunction
@@ -224,8 +229,9 @@ package tcs_model_pkg;
   endfunction
 
   function automatic logic [223:0] expected_lanes(logic [511:0] words, tcs_config_t config_value,
-                                                  logic [11:0] number, logic short_crossing);
-    tcs_result_t result = evaluate(words, config_value, number, short_crossing);
+                                                  logic [11:0] number, logic short_crossing,
+                                                  logic [3:0][15:0] failed = '0, logic [3:0] missing = '0);
+    tcs_result_t result = evaluate(words, config_value, number, short_crossing, failed, missing);
     return frame_to_lanes(result.frame, config_value.lanes);
   endfunction
 
