@@ -93,13 +93,14 @@ $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 # netlists. A failure of one step does not stop the others, so one run lists
 # every open item.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_OPTIONS ?=
 signoff: synth
 	$(MAKE) final LEVEL=tcs_partition
 	$(MAKE) partition_views
 	$(MAKE) final LEVEL=tcs_top
 	status=0; \
-	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/tcs_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/tcs_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
