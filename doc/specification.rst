@@ -935,7 +935,9 @@ top's figure after global placement is not yet stable. The last three runs of
 the top, as the scripts, netlists and partition views changed, gave -0.182,
 0.447 and -3.445 ns after global placement. The last change between the second
 and third was only the spreading of the lane pins. Detailed placement met
-timing in all three (1.933, 1.271 and 1.708 ns).
+timing in all three (1.933, 1.271 and 1.708 ns). The release run of the
+current RTL gave -0.973 ns after global placement, on the pair merge's adder
+of a histogram bin from partition 3, and +1.162 ns after detailed placement.
 
 The partition's worst path after global placement is the read of SRAM B
 (5.47 ns access, derated) into a read register behind two buffers and 0.06 pF
@@ -1039,5 +1041,5 @@ A trial global route of both placed levels, outside the flow, with half of
 Metal2 and 30% of Metal3 to TopMetal1 held back, found 48 gcell edges over that
 reduced capacity in the partition and 5,962 in the top's strip, mostly in
 horizontal edges above the pair and cutoff regions. All of them lie within the
-tracks that were held back. Global routing in the flow, the static IR drop of
-either grid, and hold at the fast corner are not done yet.
+tracks that were held back. The routed layouts, their IR drop and their hold
+at the fast corner are in the run records.

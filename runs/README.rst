@@ -130,11 +130,43 @@ the macros.
      - 0
      - not run
      - 288,520
+   * - `Review cases <review-cases.rst>`_
+     - 6d07a3e, release run
+     - partition
+     - sign-off run, SIGNOFF PASS
+     - +0.919
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 277,371
+   * - `Review cases <review-cases.rst>`_
+     - 6d07a3e, release run
+     - top
+     - global placement, before repair
+     - -0.973
+     -
+     -
+     - not routed
+     -
+     -
+   * - `Review cases <review-cases.rst>`_
+     - 6d07a3e, release run
+     - top
+     - sign-off run, SIGNOFF PASS
+     - +0.791
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 292,251
 
 Other records:
 
 * `Mutants <mutants.rst>`_: the first mutant draws and the sharper testbench.
 * `CI <ci.rst>`_: the first full CI run on a clean checkout.
 * `Routing <routing.rst>`_: the first routed layouts, the partition's
-  sign-off run, the reset fix it led to, and the overflow that stops the
-  current commit.
+  sign-off run, the reset fix it led to, and the overflow that held up the
+  top.
+* `Review cases <review-cases.rst>`_: the second review's failing cases, the
+  load and ring reset fix, and the release run that signed off both levels.

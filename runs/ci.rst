@@ -40,3 +40,11 @@ passed on the placed partition and failed, as it must, on the spoiled one.
 
 The lock check reported "not applicable" in this trial because the clone had
 no locked limits beside it; CI's own checkout has them.
+
+After the review cases
+----------------------
+
+CI on a clean clone of commit 6d07a3e, with an empty ``HOME``, passed all 12
+steps in 11 minutes 5 seconds. The new bench runs and the probe build with its
+failing case added about half a minute; the two levels' mutant draws still
+set the length.

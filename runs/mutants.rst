@@ -52,3 +52,46 @@ Remaining survivors
   difference.
 
 Coverage of the same runs: 99.6% of lines and 98.5% of branches at the top.
+
+After the review cases
+----------------------
+
+The bench of commit 472a8ad adds the runs gap, load_reset, load_idle,
+load_gap, vote and parity, and follows the new load rules. The sign-off draw
+on the RTL of 589e213 (``--only design,bench,coverage,mutants``, seed 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants (all, control)
+     - Lines, branches
+   * - ``tcs_top``
+     - 28/30, 16/20
+     - 99.6%, 98.5%
+   * - ``tcs_partition``
+     - 30/30, 18/20
+     - 100%, 98.0%
+
+The draw changes with the RTL, so the survivors differ from the list above.
+Three of them are caught by the probe build of the bench (``make
+check-probes``), which the sign-off bench may not use because it reaches
+inside the design. Each was applied by hand to a copy of the RTL and failed
+there:
+
+* ``tcs_selector.sv:63``, the error flag stuck at 0: ``+test=parity`` fails.
+* ``tcs_partition.sv:100``, ``~core_reset_n`` inverted in the datapath gate's
+  enable, so the gate never closes: the gate check of ``+test=load_idle``
+  fails.
+* ``tcs_partition.sv:82``, the enable stuck at 0 in the gate's hold term, so
+  the gate closes before the lanes load their zeros: a probe check that the
+  datapath gates are open at that load fails.
+
+Still survivors, since no input sequence shows a difference at the ports:
+
+* ``tcs_buffer.sv:160``, ``tcs_buffer.sv:45`` (two draws) and
+  ``tcs_link_input.sv:68``, as above.
+* ``tcs_partition.sv:83``, ``crossing_start`` stuck at 1 in the load flag's
+  delay. After a load without a crossing it makes a second, identical copy
+  of the ring two edges later, during the wait in which the ring must not
+  shift.
