@@ -5,11 +5,12 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 OPENROAD ?= openroad
+STA ?= sta
 
 # Every tool that the flow and CI call must be installed
 .PHONY: tools-present
 tools-present:
-	@for command in signoff $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) $(firstword $(OPENROAD)) verilator; do \
+	@for command in signoff $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) $(firstword $(OPENROAD)) $(firstword $(STA)) verilator; do \
 	  command -v $$command > /dev/null || { echo "tools-present: $$command is not installed" >&2; exit 1; }; \
 	done
 
