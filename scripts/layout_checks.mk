@@ -8,10 +8,10 @@ LAYOUT_CHECK_THREADS := 4
 LAYOUT_CHECK_TIMEOUT := 1800
 LAYOUT_CHECK_CONSTRAINTS ?= constraints
 
-# The timing sessions run in OpenSTA itself. Linked hierarchically in
-# openroad, the nets across a partition edge kept no parasitics even after
-# the joined nets were read (1,552 drivers without wire).
-STA ?= sta
+# The timing sessions run in OpenSTA itself ($(STA) from the tools' make
+# include). Linked hierarchically in openroad, the nets across a partition
+# edge kept no parasitics even after the joined nets were read (1,552
+# drivers without wire).
 PARTITIONS := u_partition_0 u_partition_1 u_partition_2 u_partition_3
 PARTITION_FINAL := build/tcs_partition/final
 TOP_FINAL := build/tcs_top/final
