@@ -1,7 +1,9 @@
 Runs
 ====
 
-One line per run that decided something. Timing is at the slow corner
+The RTL is frozen from commit 1633092. The one change since, at 589e213,
+came from the second review's failing cases and is recorded under Review
+cases. One line per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) in functional mode, with the SDC's uncertainty and 5% derates,
 ideal clocks and placement parasitics until a clock tree exists. Hold before
 the clock tree is for information only. Areas are standard-cell area without
