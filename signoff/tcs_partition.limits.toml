@@ -30,3 +30,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz on every clock
 uncertainty_ns = [0.05, 0.25]
+
+# Outline, fixed at RTL freeze: the frozen netlist's cells, as scan flops, and
+# its three SRAMs at 52% utilization (765.12 x 1035.72 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 793000

@@ -78,3 +78,11 @@ min = 9
 [[goal]]
 figure = "bench_latency_max_crossings"
 max = 9
+
+# Outline, fixed at RTL freeze: four partitions at 52% utilization in a row,
+# 29.76 um channels, the south margin and the strip, as a 5:2 rectangle
+# (3175.20 x 1270.08 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 4033000
