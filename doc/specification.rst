@@ -627,8 +627,10 @@ rize-tcs is laid out as one hardened partition, placed four times in a row
 along the south edge of the top, with the top's own logic in a strip along the
 north edge. Links enter every partition from the south, and the histograms,
 packed cells and cutoff entries leave and return through its north edge. The
-sizes below are those of the first synthesized netlists and are recomputed by
-the flow on every run, so a new netlist moves them a little.
+outline of both levels was derived once from the frozen netlists, as shown
+below, and is a fixed setting of the layout from the RTL freeze on, so that
+chip integration can plan around it. A later netlist changes the utilization
+and not the outline.
 
 Partition
 ~~~~~~~~~
@@ -636,10 +638,14 @@ Partition
 Outline
 ^^^^^^^
 
-The core is sized from the netlist at the floorplan: the cell area, with every
-flop counted as its scan twin, plus the three SRAMs, at 52% utilization. Its
-height is 1.35 times its width, which makes the top come out at 5:2 with a
-strip of about 200 um (see Top).
+We count every flop of the frozen netlist as its scan twin, because the scan
+stage swaps them right after the floorplan, and add the three SRAMs. At 52%
+utilization they need a core of 769,810 um2. Its height is 1.35 times its
+width, which makes the top come out at 5:2 with a strip of about 200 um (see
+Top). That gives a width of 755.14 um, rounded up to 1,574 sites of 0.48 um,
+and a height of 1018.91 um, rounded up to 270 rows of 3.78 um. The die adds
+margins of about 4.8 um, rounded up to whole sites east and west and to whole
+rows south and north.
 
 .. list-table::
    :header-rows: 1
@@ -647,14 +653,21 @@ strip of about 200 um (see Top).
    * - Item
      - Value
    * - Cell area with scan flops
-     - 248,524 um2 (1,861 flops)
+     - 248,834 um2 (1,863 flops)
    * - SRAM area
      - 151,467 um2 (three macros)
    * - Core
-     - 755.04 x 1020.60 um (51.9% after the scan swap)
+     - 755.52 x 1020.60 um, from (4.80, 7.56)
+   * - Margins
+     - 4.80 um east and west (10 sites), 7.56 um south and north (two rows)
    * - Die
-     - 764.64 x 1035.72 um (4.80 um margin east and west, 7.56 um south
-       and north, on the site and row grid)
+     - 765.12 x 1035.72 um (792,450 um2)
+   * - Utilization
+     - 51.9%
+
+The utilization is the figure that the floorplan reports for each netlist on
+this fixed core, counted in the same way. The floorplan check fails when it
+leaves its band (see Checks).
 
 SRAM columns
 ^^^^^^^^^^^^
@@ -751,10 +764,14 @@ Top
 Outline
 ^^^^^^^
 
-The top places the partition from its abstract. The die height is the south
-margin, the partition and the strip, in whole rows; the width is 2.5 times
-the height. Rows are added until the row of partitions, with side margins of
-at least 10 um, fits.
+The top's outline is the smallest 5:2 rectangle in whole rows that holds the
+four partitions. Its height must hold the south margin, a partition and a
+strip of at least 200 um, 1262.18 um, or 334 rows (1262.52 um). Its width
+must hold the row of partitions, 4 x 765.12 + 3 x 29.76 = 3149.76 um, with
+side margins of at least 10 um, 3169.76 um in all. At 334 and 335 rows, 2.5
+times the height is still short of that, so the die is 336 rows tall. The row
+of partitions is centred on the site grid, and the strip takes the rest of the
+height.
 
 .. list-table::
    :header-rows: 1
@@ -762,17 +779,21 @@ at least 10 um, fits.
    * - Item
      - Value
    * - Partition
-     - 764.64 x 1035.72 um
+     - 765.12 x 1035.72 um
    * - Channels
      - 29.76 um (three)
    * - South margin
      - 26.46 um (seven rows, for the link port buffers)
    * - Side margins
-     - 13.44 um
+     - 12.48 um west, 12.96 um east
    * - Strip
      - 207.90 um
    * - Die
-     - 3175.20 x 1270.08 um (5:2)
+     - 3175.20 x 1270.08 um (5:2, 4,032,758 um2)
+
+The floorplan places the row from the size in the partition's abstract and
+stops with an error when the row with its channels and side margins is wider
+than the die, or the south margin, partition and strip are taller.
 
 Partitions 0 and 2 are placed as drawn and 1 and 3 mirrored about the vertical
 axis (MY). Rows are kept only in the south margin and the strip: the channels
@@ -972,11 +993,15 @@ placed on top of each other, the netlist before the supplies were connected,
 and the first grid whose SRAM columns were left unconnected.
 
 The floorplan check (``scripts/check_floorplan.tcl``, run by
-``make check_floorplan``) reads a placed DEF and the level's settings and holds
-them to the targets below. ``make check_floorplan_selftest`` runs it on a
-partition spoiled by ``tests/cases/floorplan_bad.tcl`` and settings from
+``make check_floorplan``) reads a placed DEF, the floorplan's DEF and the
+level's settings and holds them to the targets below. ``make
+check_floorplan_selftest`` runs it on a partition spoiled by
+``tests/cases/floorplan_bad.tcl``, the floorplan of a netlist grown by 400
+flops (``tests/cases/floorplan_grown.tcl``) and settings from
 ``tests/cases/floorplan_bad_settings.tcl``, and fails unless the check reports
-each spoiled item.
+each spoiled item. With ``LEVEL=tcs_top`` it runs the check on the placed top
+with an outline one row taller in its settings
+(``tests/cases/floorplan_bad_top_settings.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -984,8 +1009,12 @@ each spoiled item.
    * - Target
      - Partition
      - Top
+   * - Outline
+     - die and core as in the settings
+     - die and core as in the settings
    * - Utilization
-     - 52% in the settings, 50 to 54% placed
+     - 52% in the settings, 50 to 54% at the floorplan (cells with every flop
+       as its scan twin, and the SRAMs, over the core)
      -
    * - Keep-out
      - no cell within 4 um of an SRAM

@@ -100,7 +100,7 @@ set figures {}
 
 if {$level eq "tcs_partition"} {
 
-  # Core size from the netlist
+  # Netlist area
   # Cell area counts every flop as its scan twin, which the next stage puts in.
   set cell_area 0.0
   set macro_area 0.0
@@ -120,37 +120,32 @@ if {$level eq "tcs_partition"} {
     }
     set cell_area [expr {$cell_area + $area}]
   }
-  set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-  set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] $site_width]
-  set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-  set margin_x [snap_up $die_margin $site_width]
-  set margin_y [snap_up $die_margin $row_height]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+  initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
+  set core [[block] getCoreArea]
   lappend figures cell_area_um2 [format %.0f $cell_area] macro_area_um2 [format %.0f $macro_area] \
-    flops $flops core_um [format "%.2f x %.2f" $core_width $core_height]
+    flops $flops core_um [format "%.2f x %.2f" [microns [$core dx]] [microns [$core dy]]]
 
 } else {
 
-  # Die from the partition row
-  # The die height is the south margin, the partition and the strip, in
-  # whole rows, and the width follows from the aspect. Rows are added until
-  # the row of partitions fits with its side margins.
+  # Partition row in the fixed die
   set partition [[ord::get_db] findMaster $partition_master]
   set partition_width [microns [$partition getWidth]]
   set partition_height [microns [$partition getHeight]]
   set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
-  set die_height [snap_up [expr {$south_margin + $partition_height + $strip_height}] $row_height]
-  while {$die_aspect * $die_height < $row_width + 2 * $side_margin} {
-    set die_height [expr {$die_height + $row_height}]
+  initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
+  set die [[block] getDieArea]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  if {$row_width + 2 * $side_margin > $die_width} {
+    error [format "the partition row (%.2f um) with side margins of %.2f um is wider than the die (%.2f um)" \
+      $row_width $side_margin $die_width]
   }
-  set die_width [expr {$die_aspect * $die_height}]
-  initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
   set strip_bottom [expr {$south_margin + $partition_height}]
+  if {$strip_bottom + $strip_height > $die_height} {
+    error [format "the south margin, partition and strip (%.2f um) are taller than the die (%.2f um)" \
+      [expr {$strip_bottom + $strip_height}] $die_height]
+  }
   lappend figures die_um [format "%.2f x %.2f" $die_width $die_height] \
     strip_height_um [format %.2f [expr {$die_height - $strip_bottom}]]
 }
@@ -393,5 +388,12 @@ if {$level eq "tcs_top"} {
   }
 }
 
-lappend figures utilization_pct [format %.1f [utilization]]
+# The partition's figure counts its flops as scan flops, as the 52% target
+# does.
+if {$level eq "tcs_partition"} {
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
+} else {
+  set utilization [utilization]
+}
+lappend figures utilization_pct [format %.1f $utilization]
 finish_stage floorplan floorplan $figures none

@@ -87,30 +87,48 @@ $(LAYOUT_BUILD)/%/picture/layout.png: $(LAYOUT_BUILD)/%/place/place.odb flow/pic
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/picture.log flow/picture.tcl
 
 # Floorplan and scan targets
-$(LAYOUT_BUILD)/%/check/floorplan.rpt: $(LAYOUT_BUILD)/%/place/place.odb scripts/check_floorplan.tcl flow/settings/%.tcl
+$(LAYOUT_BUILD)/%/check/floorplan.rpt: $(LAYOUT_BUILD)/%/floorplan/floorplan.odb $(LAYOUT_BUILD)/%/place/place.odb scripts/check_floorplan.tcl flow/settings/%.tcl
 	@mkdir -p $(@D)
 	LEVEL=$* LAYOUT_DIR=$(LAYOUT_BUILD)/$* SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
-	DEF=$(LAYOUT_BUILD)/$*/place/place.def SETTINGS=flow/settings/$*.tcl REPORT=$@ \
+	DEF=$(LAYOUT_BUILD)/$*/place/place.def FLOORPLAN_DEF=$(LAYOUT_BUILD)/$*/floorplan/floorplan.def \
+	SETTINGS=flow/settings/$*.tcl REPORT=$@ \
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/floorplan.log scripts/check_floorplan.tcl
 
-# The check must fail on a spoiled partition and off-target settings.
-$(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/place/place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad_settings.tcl
+# The check must fail on a spoiled partition, the floorplan of a grown
+# netlist and off-target settings.
+$(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/place/place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_grown.tcl tests/cases/floorplan_bad_settings.tcl
 	@mkdir -p $(@D)
 	SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/tcs_partition/place/place.def BAD_DEF=$(@D)/bad.def \
 	$(OPENROAD) -no_init -exit -log $(@D)/bad.log tests/cases/floorplan_bad.tcl
-	if LEVEL=tcs_partition SRAM_DIR=$(LAYOUT_SRAM) DEF=$(@D)/bad.def \
+	SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/tcs_partition/floorplan/floorplan.def BAD_DEF=$(@D)/grown.def \
+	$(OPENROAD) -no_init -exit -log $(@D)/grown.log tests/cases/floorplan_grown.tcl
+	if LEVEL=tcs_partition SRAM_DIR=$(LAYOUT_SRAM) DEF=$(@D)/bad.def FLOORPLAN_DEF=$(@D)/grown.def \
 	   SETTINGS=tests/cases/floorplan_bad_settings.tcl REPORT=$@.new \
 	   $(OPENROAD) -no_init -exit -log $(@D)/selftest.log scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a spoiled partition"; exit 1; \
 	fi
-	for item in "keep-out" "top signal layer" "utilization setting" "pins of A, B, C" "pin sides" "chain 1 on"; do \
+	for item in "die as in the settings" "core as in the settings" "keep-out" "top signal layer" \
+	            "utilization setting" "floorplan utilization" "pins of A, B, C" "pin sides" "chain 1 on"; do \
+	  grep -q "^FAIL $$item" $@.new || { echo "the floorplan check missed: $$item"; exit 1; }; \
+	done
+	mv $@.new $@
+
+# At the top it must fail on an outline that differs from the settings.
+$(LAYOUT_BUILD)/tcs_top/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_top/place/place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad_top_settings.tcl
+	@mkdir -p $(@D)
+	if LEVEL=tcs_top SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) DEF=$(LAYOUT_BUILD)/tcs_top/place/place.def \
+	   SETTINGS=tests/cases/floorplan_bad_top_settings.tcl REPORT=$@.new \
+	   $(OPENROAD) -no_init -exit -log $(@D)/selftest.log scripts/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a top off its settings"; exit 1; \
+	fi
+	for item in "die as in the settings" "core as in the settings"; do \
 	  grep -q "^FAIL $$item" $@.new || { echo "the floorplan check missed: $$item"; exit 1; }; \
 	done
 	mv $@.new $@
 
 layout_stage = $(LAYOUT_BUILD)/$(LEVEL)/$(1)/$(2).odb
 
-.PHONY: floorplan scan pdn global_place place cts route final layout_picture partition_views check_floorplan check_floorplan_selftest
+.PHONY: floorplan scan pdn global_place place cts route eco final layout_picture partition_views check_floorplan check_floorplan_selftest
 floorplan: $(call layout_stage,floorplan,floorplan)
 scan: $(call layout_stage,scan,scan)
 pdn: $(call layout_stage,pdn,pdn)

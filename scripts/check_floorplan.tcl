@@ -4,11 +4,14 @@ set level $::env(LEVEL)
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
 source $::env(SETTINGS)
 
-read_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+set lefs [list $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
 if {$level eq "tcs_top"} {
-  read_lef $::env(PARTITION_VIEWS)/tcs_partition.lef
+  lappend lefs $::env(PARTITION_VIEWS)/tcs_partition.lef
+}
+foreach lef $lefs {
+  read_lef $lef
 }
 read_def $::env(DEF)
 
@@ -88,18 +91,17 @@ proc layer_index {name} {
   return [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} $name]
 }
 
-# Utilization: cells and macros over the core
-set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [string match sg13g2_decap_* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# Die and core against the settings, in database units
+proc outline_result {item box setting} {
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wanted [lmap value $setting {expr {round($value * $::units)}}]
+  result [expr {$found eq $wanted}] $item \
+    "[lmap value $found {format %.2f [microns $value]}], settings [lmap value $setting {format %.2f $value}]"
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
+
+set core [$block getCoreArea]
+outline_result "die as in the settings" [$block getDieArea] $die_area
+outline_result "core as in the settings" $core $core_area
 
 # Keep-outs: no cell within a macro's halo
 set halo [expr {$level eq "tcs_partition" ? $macro_halo : $partition_halo}]
@@ -128,7 +130,34 @@ result [expr {$top_signal_layer eq "TopMetal1"}] "top signal layer" $top_signal_
 if {$level eq "tcs_partition"} {
 
   result [expr {abs($core_utilization - 52.0) < 1e-6}] "utilization setting 52%" $core_utilization
-  result [expr {abs($utilization - 52.0) <= 2.0}] "utilization 52 +-2 %" [format %.1f $utilization]
+
+  # Utilization at the floorplan
+  # The target counts the synthesized cells, every flop as its scan twin, and
+  # the SRAMs over the core. It is taken from the floorplan's DEF in a
+  # database of its own, because placement has added repair buffers since.
+  set floorplan_db [odb::dbDatabase_create]
+  foreach lef $lefs {
+    odb::read_lef $floorplan_db $lef
+  }
+  set floorplan [[odb::read_def [$floorplan_db getTech] $::env(FLOORPLAN_DEF)] getBlock]
+  set area 0.0
+  set twins 0
+  foreach inst [$floorplan getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(df\w+)$} [$master getName] -> base]} {
+      set twin [$floorplan_db findMaster sg13g2_s$base]
+      if {$twin ne "NULL"} {
+        set master $twin
+        incr twins
+      }
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set floorplan_core [$floorplan getCoreArea]
+  set utilization [expr {100.0 * $area / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
+  result [expr {$utilization >= 50.0 && $utilization <= 54.0}] "floorplan utilization 50 to 54%" \
+    [format "%.1f%% with %d flops as scan flops" $utilization $twins]
+
   result [expr {$top_strap_layer eq "TopMetal1"}] "supply pins on TopMetal1" $top_strap_layer
 
   # SRAM columns

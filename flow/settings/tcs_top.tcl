@@ -1,7 +1,11 @@
 # Top layout settings
 
 # Floorplan
-set die_aspect 2.5
+# The outline is fixed from the RTL freeze on (x0 y0 x1 y1 in um). It is the
+# smallest 5:2 rectangle in whole rows that holds the row of four partitions
+# with its side margins, and the south margin, a partition and the strip.
+set die_area {0 0 3175.20 1270.08}
+set core_area $die_area
 set partition_channel 29.76
 set south_margin 26.46
 set strip_height 200.0
