@@ -897,15 +897,15 @@ cells and buffers are removed.
    * - partition
      - 3
      - ``ring_clk``
-     - 242
+     - 244
    * - top
      - 16, 17, 18
      - ``core_clk``
-     - 711, 711, 711
+     - 713, 713, 712
    * - top
      - 19
      - ``ring_clk``
-     - 6
+     - 8
 
 Placement and timing
 ~~~~~~~~~~~~~~~~~~~~
