@@ -189,6 +189,7 @@ module tcs_tb;
   int zero_loads = 0;
   int latency_min = 1000;
   int latency_max = -1;
+  int latency_frames [17];
   int stretch_frames [3] = '{0, 0, 0};
   int stretch_crossings [3] = '{0, 0, 0};
   int stretch_first_cycle [3] = '{0, 0, 0};
@@ -934,6 +935,7 @@ module tcs_tb;
         if (stretch > 0) begin
           latency_min = (latency < latency_min) ? latency : latency_min;
           latency_max = (latency > latency_max) ? latency : latency_max;
+          latency_frames[latency]++;
         end
         if (matched)
           stretch_frames[stretch]++;
@@ -1463,11 +1465,21 @@ module tcs_tb;
     begin
       int span = stretch_first_cycle[2] - stretch_first_cycle[1];
       real throughput = (span > 0) ? 192.0 * stretch_frames[1] / span : 0.0;
+      int latency_total = 0;
       $display("stretch 1: %0d crossings, %0d frames, %0d cycles; stretch 2: %0d crossings, %0d frames",
                stretch_crossings[1], stretch_frames[1], span, stretch_crossings[2], stretch_frames[2]);
       $display("FIGURE throughput %0.2f", throughput);
       $display("FIGURE latency_min_crossings %0d", latency_min);
       $display("FIGURE latency_max_crossings %0d", latency_max);
+
+      // Frames per latency
+      foreach (latency_frames[latency])
+        if (latency_frames[latency] > 0) begin
+          $display("FIGURE frames_latency_%0d %0d", latency, latency_frames[latency]);
+          latency_total += latency_frames[latency];
+        end
+      $display("FIGURE frames_latency_total %0d", latency_total);
+
       if (stretch_frames[1] != stretch_crossings[1] || stretch_frames[2] != stretch_crossings[2])
         fail("a crossing of the workload left no frame");
       if (latency_min != 9 || latency_max != 9)
@@ -1973,6 +1985,8 @@ module tcs_tb;
     zero_loads = 0;
     latency_min = 1000;
     latency_max = -1;
+    foreach (latency_frames[latency])
+      latency_frames[latency] = 0;
     for (int i = 0; i < 3; i++) begin
       stretch_frames[i] = 0;
       stretch_crossings[i] = 0;
