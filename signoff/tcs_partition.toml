@@ -58,6 +58,11 @@ sdc = ["constraints/tcs_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcs_partition.shift.sdc"]
 
+# Power over the workload's full-load stretch, the same window as the top's
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
+
 # Buffer macros, from the project's SRAM release
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

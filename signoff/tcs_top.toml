@@ -26,11 +26,16 @@ sdc = ["constraints/tcs_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcs_top.shift.sdc"]
 
-# Supply entry
+# Power and supply entry
+# Power and drop are taken over the workload's full-load stretch, between its
+# busy_start_ns and busy_end_ns figures, and leave out the ring load and the
+# idle window before it. The partition's run uses the same window.
 # Chip integration feeds every TopMetal2 strap at its west and east end on the
 # die edge. The block pins cover each whole strap, which would feed it along
 # its full length, so the points are given here.
 [power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
 sources.VDD = [
   ["TopMetal2", 1.0, 6.0], ["TopMetal2", 3174.2, 6.0],
   ["TopMetal2", 1.0, 50.4], ["TopMetal2", 3174.2, 50.4],
