@@ -63,6 +63,78 @@ proc read_constraints {} {
   set ::constraint_warnings [regexp -all -line {^\[WARNING} $messages]
 }
 
+# Modes and corners
+# Each mode gets a slow and a fast scene, so that repair sees the scan shift
+# paths beside the functional ones. The libraries are read without corners
+# and each scene names its own.
+proc read_mode_libraries {} {
+  read_lef $::cell_dir/lef/sg13g2_tech.lef
+  read_lef $::cell_dir/lef/sg13g2_stdcell.lef
+  read_lef $::sram_dir/lef/$::sram_master.lef
+  if {$::level eq "tcs_top"} {
+    read_lef $::env(PARTITION_VIEWS)/$::partition_master.lef
+  }
+  foreach corner {slow fast} {
+    set files [list $::cell_dir/lib/sg13g2_stdcell_$::cell_corner($corner).lib \
+      $::sram_dir/lib/${::sram_master}_$::sram_corner($corner).lib]
+    if {$::level eq "tcs_top"} {
+      lappend files $::env(PARTITION_VIEWS)/${::partition_master}_$corner.lib
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    set ::corner_libraries($corner) $files
+  }
+}
+
+# Warnings count as in read_constraints, summed over the modes.
+proc read_mode {mode} {
+  array set files [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+  set_mode $mode
+  if {![info exists ::mode_scenes($mode)]} {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::corner_libraries($corner)
+      lappend ::mode_scenes($mode) ${mode}_$corner
+    }
+  }
+  utl::redirectStringBegin
+  read_sdc $files($mode)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  incr ::constraint_warnings [regexp -all -line {^\[WARNING} $messages]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Commands that name no scene, such as check_setup, then act on the
+# functional mode.
+proc read_modes {} {
+  read_mode func
+  read_mode shift
+  set_mode func
+}
+
+# Worst setup and hold of every scene
+proc scene_slacks {{suffix ""}} {
+  set figures {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      lappend figures setup_${scene}${suffix}_ns [format %.3f [worst_slack -max -scene $scene]] \
+        hold_${scene}${suffix}_ns [format %.3f [worst_slack -min -scene $scene]]
+    }
+  }
+  return $figures
+}
+
+# Hold repair in every loaded scene, returning the number of cells it added
+proc repair_hold {args} {
+  set before [llength [[block] getInsts]]
+  repair_timing -hold -hold_margin $::hold_margin {*}$::repair_options {*}$args
+  return [expr {[llength [[block] getInsts]] - $before}]
+}
+
 proc open_stage {stage {name ""}} {
   if {$name eq ""} {
     set name $stage

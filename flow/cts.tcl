@@ -1,24 +1,11 @@
-# Clock tree and its repair, at the slow and fast corners
+# Clock tree and its repair, in both modes at the slow and fast corners
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Both corners
-define_corners slow fast
-read_lef $cell_dir/lef/sg13g2_tech.lef
-read_lef $cell_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/$sram_master.lef
-if {$level eq "tcs_top"} {
-  read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
-}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $cell_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  read_liberty -corner $corner $sram_dir/lib/${sram_master}_$sram_corner($corner).lib
-  if {$level eq "tcs_top"} {
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
-  }
-}
+# Both corners, functional mode until the tree is built
+read_mode_libraries
 read_db $layout_dir/place/place.odb
-read_constraints
+read_mode func
 set_wire_values
 set_repair_dont_use
 
@@ -42,26 +29,28 @@ foreach clock_net $cts_buffer_nets {
 }
 detailed_placement
 
-# Port budgets now count from the tree's mean arrival.
+# Port budgets now count from the tree's mean arrival. Scan shift joins here.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 report_clock_skew -digits 3 > [stage_dir cts]/skew.rpt
 report_clock_latency -digits 3 >> [stage_dir cts]/skew.rpt
 
 # Repair
-# Hold is repaired with a margin at both corners, because the SRAMs' data
-# and address pins need up to 1 ns of hold, and a thin margin here was lost
-# after extraction.
+# Hold is repaired with a margin at both corners and in both modes, because
+# the SRAMs' data and address pins need up to 1 ns of hold, and a thin margin
+# here was lost after extraction. Scan shift paths run from flop to flop
+# with no logic between, so they are the likeliest to miss.
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+set before [scene_slacks _before]
+set hold_buffers [repair_hold]
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 set figures [report_timing [stage_dir cts]/cts.timing]
-lappend figures utilization_pct [format %.1f [utilization]]
+lappend figures hold_buffers $hold_buffers utilization_pct [format %.1f [utilization]] \
+  {*}$before {*}[scene_slacks]
 
 finish_stage cts cts $figures all

@@ -40,7 +40,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
   }
 }
-read_db $layout_dir/route/route.odb
+read_db $layout_dir/eco/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

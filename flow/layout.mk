@@ -5,11 +5,13 @@ LAYOUT_THREADS ?= 8
 LAYOUT_BUILD ?= build
 LAYOUT_CONSTRAINTS ?= constraints
 LAYOUT_SDC_SUFFIX ?= .sdc
+LAYOUT_SHIFT_SDC_SUFFIX ?= .shift.sdc
 LAYOUT_SRAM ?= $(if $(wildcard build/sram/lef),build/sram,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram)
 LAYOUT_VIEWS = $(LAYOUT_BUILD)/tcs_partition/views
 
 layout_scripts = flow/common.tcl flow/settings/%.tcl
 layout_sdc = $(LAYOUT_CONSTRAINTS)/%$(LAYOUT_SDC_SUFFIX)
+layout_shift_sdc = $(LAYOUT_CONSTRAINTS)/%$(LAYOUT_SHIFT_SDC_SUFFIX)
 
 # The router is called through $(PNR) and the picture tool through
 # $(OPENROAD), both from the tools' make include.
@@ -18,7 +20,7 @@ define layout_run
 @mkdir -p $(@D)
 LEVEL=$* LAYOUT_DIR=$(LAYOUT_BUILD)/$* SRAM_DIR=$(LAYOUT_SRAM) \
 	NETLIST=$(LAYOUT_BUILD)/$*/synth/synth.v SDC=$(LAYOUT_CONSTRAINTS)/$*$(LAYOUT_SDC_SUFFIX) \
-	PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+	SHIFT_SDC=$(LAYOUT_CONSTRAINTS)/$*$(LAYOUT_SHIFT_SDC_SUFFIX) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
 	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(basename $@).log $(1)
 endef
 
@@ -40,15 +42,19 @@ $(LAYOUT_BUILD)/%/place/stitch.odb: $(LAYOUT_BUILD)/%/place/global.odb flow/scan
 $(LAYOUT_BUILD)/%/place/place.odb: $(LAYOUT_BUILD)/%/place/stitch.odb flow/detail_place.tcl $(layout_scripts)
 	$(call layout_run,flow/detail_place.tcl)
 
-$(LAYOUT_BUILD)/%/cts/cts.odb: $(LAYOUT_BUILD)/%/place/place.odb flow/cts.tcl $(layout_scripts)
+$(LAYOUT_BUILD)/%/cts/cts.odb: $(LAYOUT_BUILD)/%/place/place.odb flow/cts.tcl $(layout_scripts) $(layout_shift_sdc)
 	$(call layout_run,flow/cts.tcl)
 
 # The route stage stops after its global route, with that checkpoint, when
 # the route overflows or timing is far from met.
-$(LAYOUT_BUILD)/%/route/route.odb: $(LAYOUT_BUILD)/%/cts/cts.odb flow/route.tcl $(layout_scripts)
+$(LAYOUT_BUILD)/%/route/route.odb: $(LAYOUT_BUILD)/%/cts/cts.odb flow/route.tcl $(layout_scripts) $(layout_shift_sdc)
 	$(call layout_run,flow/route.tcl)
 
-$(LAYOUT_BUILD)/%/final/final.odb: $(LAYOUT_BUILD)/%/route/route.odb flow/finish.tcl $(layout_scripts)
+# Hold and setup repair on the extracted route, routed again where it changed
+$(LAYOUT_BUILD)/%/eco/eco.odb: $(LAYOUT_BUILD)/%/route/route.odb flow/eco.tcl $(layout_scripts) $(layout_shift_sdc)
+	$(call layout_run,flow/eco.tcl)
+
+$(LAYOUT_BUILD)/%/final/final.odb: $(LAYOUT_BUILD)/%/eco/eco.odb flow/finish.tcl $(layout_scripts)
 	$(call layout_run,flow/finish.tcl)
 
 # The top reads the placed partition through its abstract and timing view.
@@ -136,12 +142,13 @@ global_place: $(call layout_stage,place,stitch)
 place: $(call layout_stage,place,place)
 cts: $(call layout_stage,cts,cts)
 route: $(call layout_stage,route,route)
+eco: $(call layout_stage,eco,eco)
 final: $(call layout_stage,final,final)
 layout_picture: $(LAYOUT_BUILD)/$(LEVEL)/picture/layout.png
 partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition.gds $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib)
 check_floorplan: $(LAYOUT_BUILD)/$(LEVEL)/check/floorplan.rpt
-check_floorplan_selftest: $(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt
+check_floorplan_selftest: $(LAYOUT_BUILD)/$(LEVEL)/check/selftest.rpt
 
 # Every checkpoint is kept, also those that only lead to the next stage.
-layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place cts/cts route/route final/final,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
+layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place cts/cts route/route eco/eco final/final,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
 .SECONDARY: $(layout_checkpoints) $(LAYOUT_VIEWS)/views.sdc

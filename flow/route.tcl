@@ -2,25 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Both corners
-define_corners slow fast
-read_lef $cell_dir/lef/sg13g2_tech.lef
-read_lef $cell_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/$sram_master.lef
-if {$level eq "tcs_top"} {
-  read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
-}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $cell_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
-  read_liberty -corner $corner $sram_dir/lib/${sram_master}_$sram_corner($corner).lib
-  if {$level eq "tcs_top"} {
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
-  }
-}
+# Both modes at both corners
+read_mode_libraries
 read_db $layout_dir/cts/cts.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_modes
 set_wire_values
 set_repair_dont_use
 
@@ -111,7 +97,8 @@ global_route -congestion_report_file $route_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+set before [scene_slacks _before]
+set hold_buffers [repair_hold]
 detailed_placement
 file delete $route_dir/congestion.rpt
 global_route -congestion_report_file $route_dir/congestion.rpt -allow_congestion -verbose
@@ -135,7 +122,8 @@ estimate_parasitics -global_routing
 set figures [report_timing $route_dir/global.timing]
 set overflow [overflow_count $route_dir/congestion.rpt]
 set antennas [check_antennas -report_file $route_dir/global_antenna.rpt]
-lappend figures overflow_gcells $overflow antenna_nets $antennas utilization_pct [format %.1f [utilization]]
+lappend figures hold_buffers $hold_buffers overflow_gcells $overflow antenna_nets $antennas \
+  utilization_pct [format %.1f [utilization]] {*}$before {*}[scene_slacks]
 finish_stage route global $figures all
 
 # Detailed routing starts only from a clean global route with timing close
@@ -161,7 +149,7 @@ finish_stage route route $figures all
 extract_parasitics -ext_model_file $rc_rules
 write_spef $route_dir/route.spef
 read_spef $route_dir/route.spef
-set figures [report_timing $route_dir/route.timing]
+set figures [concat [report_timing $route_dir/route.timing] [scene_slacks]]
 set report [open $route_dir/route.rpt a]
 foreach {figure value} $figures {
   puts $report [format "%-28s %s" $figure $value]

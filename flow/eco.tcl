@@ -1,0 +1,123 @@
+# Hold and setup repair on the extracted route, in both modes at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_mode_libraries
+read_db $layout_dir/route/route.odb
+set ::clock_tree_built 1
+read_modes
+set_wire_values
+set_repair_dont_use
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Extracted timing before the repair
+set eco_dir [stage_dir eco]
+extract_parasitics -ext_model_file $rc_rules
+write_spef $eco_dir/before.spef
+read_spef $eco_dir/before.spef
+report_timing $eco_dir/before.timing
+set before [scene_slacks _before]
+
+# Cells and connections as routed
+set placed {}
+foreach inst [[block] getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set connections {}
+foreach net [[block] getNets] {
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# Repair
+# Each repair runs only when something misses its margin, because the
+# router's hold repair also pads ends that meet it.
+global_route -start_incremental
+set hold_buffers 0
+if {[worst_slack -min] < $hold_margin} {
+  set hold_buffers [repair_hold]
+}
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+}
+
+# Legalize new and resized cells around the locked rest
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
+# Nets to route again: new nets, nets whose pins changed, and nets on a
+# cell that moved or changed its master
+set touched {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set changed [expr {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now}]
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $hold_buffers hold cells, [llength $touched] nets to route again"
+global_route -end_incremental
+
+# Detailed route of the changes
+if {[llength $touched] > 0} {
+  detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+drt::check_drc -output_file $eco_dir/drc.rpt
+set report [open $eco_dir/drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
+set figures [list router_violations $violations antenna_nets $antennas hold_buffers $hold_buffers \
+  rerouted_nets [llength $touched] utilization_pct [format %.1f [utilization]] {*}$before]
+if {$violations > 0 || $antennas > 0} {
+  puts "FAIL eco: $violations router violations, $antennas antenna nets"
+  write_def $eco_dir/eco.def
+  exit 1
+}
+finish_stage eco eco $figures all
+
+# Extracted timing after the repair
+extract_parasitics -ext_model_file $rc_rules
+write_spef $eco_dir/eco.spef
+read_spef $eco_dir/eco.spef
+set figures [concat [report_timing $eco_dir/eco.timing] [scene_slacks]]
+set report [open $eco_dir/eco.rpt a]
+foreach {figure value} $figures {
+  puts $report [format "%-28s %s" $figure $value]
+}
+close $report
