@@ -771,7 +771,9 @@ must hold the row of partitions, 4 x 765.12 + 3 x 29.76 = 3149.76 um, with
 side margins of at least 10 um, 3169.76 um in all. At 334 and 335 rows, 2.5
 times the height is still short of that, so the die is 336 rows tall. The row
 of partitions is centred on the site grid, and the strip takes the rest of the
-height.
+height. The core is the die less one row along the south and north edges
+(from y = 3.78 to 1266.30 um), because the Metal1 rails are centred on the
+rows' edges and the outer ones would otherwise stand 0.22 um outside the die.
 
 .. list-table::
    :header-rows: 1
@@ -783,11 +785,12 @@ height.
    * - Channels
      - 29.76 um (three)
    * - South margin
-     - 26.46 um (seven rows, for the link port buffers)
+     - 26.46 um (seven rows, six of them in the core, for the link port
+       buffers)
    * - Side margins
      - 12.48 um west, 12.96 um east
    * - Strip
-     - 207.90 um
+     - 204.12 um in the core
    * - Die
      - 3175.20 x 1270.08 um (5:2, 4,032,758 um2)
 

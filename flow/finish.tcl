@@ -17,10 +17,12 @@ if {[info exists ::env(VIEW)]} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$partition_master.lef
     exit
   }
+  # The parasitics come first, so that the port budgets' reference registers
+  # are picked on the extracted tree.
+  read_spef $final_dir/final.spef
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  read_spef $final_dir/final.spef
   write_timing_model -library_name ${partition_master}_$view $views_dir/${partition_master}_$view.lib
   exit
 }

@@ -142,12 +142,13 @@ if {$level eq "tcs_partition"} {
       $row_width $side_margin $die_width]
   }
   set strip_bottom [expr {$south_margin + $partition_height}]
-  if {$strip_bottom + $strip_height > $die_height} {
-    error [format "the south margin, partition and strip (%.2f um) are taller than the die (%.2f um)" \
-      [expr {$strip_bottom + $strip_height}] $die_height]
+  set strip_top [lindex $core_area 3]
+  if {$strip_bottom + $strip_height > $strip_top} {
+    error [format "the south margin, partition and strip (%.2f um) reach above the core (%.2f um)" \
+      [expr {$strip_bottom + $strip_height}] $strip_top]
   }
   lappend figures die_um [format "%.2f x %.2f" $die_width $die_height] \
-    strip_height_um [format %.2f [expr {$die_height - $strip_bottom}]]
+    strip_height_um [format %.2f [expr {$strip_top - $strip_bottom}]]
 }
 
 # Tracks from the kit
@@ -293,7 +294,6 @@ if {$level eq "tcs_top"} {
   # Crossing control at the west end, each pair merge above its pair's
   # channel, cutoff and frame above the middle channel. A region is as wide
   # as its cells need at region_density over the strip's height.
-  set strip_top $die_height
   set channel_middle(0) [expr {$partition_x(1) - $partition_channel / 2}]
   set channel_middle(1) [expr {$partition_x(2) - $partition_channel / 2}]
   set channel_middle(2) [expr {$partition_x(3) - $partition_channel / 2}]

@@ -5,7 +5,9 @@
 # smallest 5:2 rectangle in whole rows that holds the row of four partitions
 # with its side margins, and the south margin, a partition and the strip.
 set die_area {0 0 3175.20 1270.08}
-set core_area $die_area
+# The core stands one row in from the south and north edges, so that the
+# outer rows' Metal1 rails stay inside the die.
+set core_area {0 3.78 3175.20 1266.30}
 set partition_channel 29.76
 set south_margin 26.46
 set strip_height 200.0
