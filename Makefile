@@ -17,6 +17,7 @@ LAYOUT_SDC_SUFFIX := .func.sdc
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/power.mk
@@ -89,9 +90,10 @@ $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 # final databases, it stops where the flow stops.
 .PHONY: signoff signoff-early
 # Every level is rebuilt to GDS, then the sign-off command judges the
-# partition and the top, and the project's own checks run on the final
-# netlists. A failure of one step does not stop the others, so one run lists
-# every open item.
+# partition and the top, the project's own checks run on the final
+# netlists, and the hand-off views are built from the signed-off layouts.
+# A failure of one step does not stop the others, so one run lists every
+# open item.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 signoff: synth
@@ -105,6 +107,7 @@ signoff: synth
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-selftest handoff-views-selftest || status=1; \
 	exit $$status
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
