@@ -7,6 +7,10 @@ EQUIV ?= eqcheck
 OPENROAD ?= openroad
 STA ?= sta
 
+# Python with the KLayout module, for the GDS merge and checks
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
 # Every tool that the flow and CI call must be installed
 .PHONY: tools-present
 tools-present:
