@@ -44,7 +44,10 @@ set scan_chains {
 set scan_band_height 20.0
 
 # Repair
-set setup_margin 0.0
+# Setup is repaired to a margin, because a repair to zero left a nor4_1
+# driving 81 fF at 2.1 ns slew on the partitions' packed counts, and the top
+# signed off at +0.345 ns where the partition kept a full nanosecond.
+set setup_margin 0.3
 set repair_options {}
 
 # Picture
