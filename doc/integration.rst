@@ -1,16 +1,24 @@
 Integration notes
 =================
 
-rize-tcs is handed to chip integration as one hardened block, ``tcs_top``,
-with its views built by ``make``. This page lists what the chip around it must
-provide and what it can rely on. The ports and their behaviour are in the
-interface page.
+rize-tcs is handed to chip integration as one hardened block, ``tcs_top``. It
+holds four placed instances of the hardened partition ``tcs_partition`` and
+the top's own logic, with three SRAM macros in each partition. This page says
+what the chip around the block must provide and what it can rely on. The
+ports and their behaviour cycle by cycle are given in the Interface document.
+Measured figures come from the release run of commit ec5699f, release 1.0.
 
 Views
 -----
 
-The hand-off views are built from the committed sources by ``make``. None of
-them is committed.
+The views are built from the committed sources and the installed PDK, and
+none of them is committed. ``make signoff`` routes both levels to GDS, runs
+the sign-off command on each, and ends with ``make handoff``, which collects
+the views below in ``build/handoff`` from the final layouts and the sign-off
+runs' parasitics, together with a manifest that gives the checksum of every
+file, the commit and the runs. ``make handoff-check`` then loads the views as
+a chip would (the abstract and one corner's timing view under a wrapper, with
+the hand-off SDC) and compares every port's slack with the routed top's.
 
 .. list-table::
    :header-rows: 1
@@ -18,37 +26,155 @@ them is committed.
    * - View
      - Content
    * - GDS
-     - the block with its four partitions merged in
+     - the block, with the four partitions and the kit's SRAMs merged in
    * - LEF
-     - abstract with pins, obstructions on every routing layer up to
-       TopMetal1 and the TopMetal2 supply straps as pins
+     - abstract of ``tcs_top`` with its signal pins, obstructions on Metal1
+       to TopMetal1 over the whole block, and the TopMetal2 straps as the
+       ``VDD`` and ``VSS`` pins
    * - Liberty
-     - one timing view per corner (slow, typical, fast), each written in a
+     - timing views of ``tcs_top`` at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
        session with that corner alone
    * - Netlist
-     - the routed gate-level netlist of the top, with the partitions as
-       instances
+     - the routed netlists of both levels, the top holding the partitions
+       as instances
    * - SPEF
-     - parasitics of the top, and of each partition for flat timing
+     - parasitics of both levels at the slow and the fast corner
    * - SDC
-     - the functional and shift-mode constraints of the top level
+     - one stand-alone file per mode (``func`` and ``shift``), in which every
+       port budget is a plain number against the ideal clock edge: the
+       block's budget plus the tree's arrival at the budget's reference
+       register, taken at the slow corner for ``-max`` and at the fast corner
+       for ``-min``
+   * - Manifest
+     - file names and checksums
+
+For flat timing of the block inside the chip, read the top's netlist and
+SPEF and put the partition's netlist and SPEF into all four instances. This
+is how our own flat timing check runs. The Liberty views stand in where the
+chip is timed on abstracts. The SRAM's fast Liberty in the kit is given at
+-55 C, and the views take it as it is.
 
 Outline and pins
 ----------------
 
-The block is a 5:2 rectangle. The link inputs enter on the south edge, in
-link order from the west, each link below the partition that takes it. The
-serializer lanes leave on the north edge, centred. The clocks, resets, strobe,
-counter reset and ring ports are on the west edge, and the scan ports on the
-east edge.
+The block is a 5:2 rectangle with the four partitions in a row along the
+south edge and the top's logic in a strip along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3175.20 x 1270.08 um
+   * - Partitions
+     - 765.12 x 1035.72 um each, at y = 26.46 um
+   * - Partition x, orientation (from the west)
+     - 12.48 R0, 807.36 MY, 1602.24 R0, 2397.12 MY
+   * - Channels between partitions
+     - 29.76 um
+   * - Strip above the partitions
+     - 204.12 um of rows, up to one row below the north edge
+   * - Core
+     - the die less one row along the south and north edges, so that no
+       rail stands outside the outline
+
+Every signal pin is 0.20 by 0.72 um and sits on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``link_data`` (512)
+     - south
+     - Metal2
+     - each pin directly below the partition pin that it feeds, so the links
+       come in partition order from the west (x = 35.52 to 3139.20 um).
+       Partitions 1 and 3 are mirrored, so within them the bit order runs
+       from east to west
+   * - ``lane_strobe``, ``lane_data`` (225)
+     - north
+     - Metal4
+     - ``lane_strobe`` at x = 1372.32 um, then ``lane_data[0]`` to
+       ``[223]`` eastwards every 1.92 um, up to 1802.40 um
+   * - ``core_clk``, ``core_rst_n``, ``crossing_strobe``,
+       ``counter_reset``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
+       ``ring_shift``, ``ring_update``, ``ring_out``
+     - west
+     - Metal3
+     - in this order from y = 1249.92 um downwards, about 4 um apart, down
+       to 1214.22 um
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - east
+     - Metal3
+     - in this order, bit 0 first, from y = 1249.92 um down to 1086.12 um
+
+Both levels route their signals on Metal2 to TopMetal1, and Metal1 carries
+the cells' rails. TopMetal2 carries only the supply straps. The chip's own
+signals must not cross the block below TopMetal2.
 
 Supplies
 --------
 
-The block's own signals route up to TopMetal1. TopMetal2 carries the supply
-straps across the die, and chip integration feeds them at their ends on the
-west and east edges. The static IR drop limit of 3% of the supply is shared as
-1.0% in the top and 2.0% inside a partition, measured from those strap ends.
+The block has one supply, ``VDD`` and ``VSS``. The SRAM array supply
+(``VDDARRAY!``) is tied to ``VDD`` inside the partitions. TopMetal2 straps,
+10 um wide, run across the whole die, ``VDD`` and ``VSS`` each every 50.4 um,
+and reach the partitions' TopMetal1 straps through TopVia2. Chip integration
+feeds every strap at both ends, on the west and east die edges. The
+southmost ``VDD`` strap lies at the die edge and is 5 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Strap centres (y)
+     - Feed points (x)
+   * - ``VDD``
+     - 26
+     - 6.0 um, then 50.4 to 1260.0 um every 50.4 um
+     - 1.0 and 3174.2 um
+   * - ``VSS``
+     - 25
+     - 25.2 to 1234.8 um every 50.4 um
+     - 1.0 and 3174.2 um
+
+The sign-off IR analysis takes its sources at these points, and not along
+the whole strap that the pin covers. Feed the block on TopMetal2 only. The
+routed DEF also counts the Metal1 rail ends at the west and east edges as
+parts of the supply pins, but they are not feed points.
+
+The drops of the two levels add, so the 3% static limit per rail is divided
+between them. The top's drop is measured from the feed points above and the
+partition's from its own TopMetal1 straps. The drop of the chip's grid up to
+the feed points comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% limit
+     - VDD
+     - VSS
+     - Power
+   * - ``tcs_top``, from the strap ends to the partition straps and the strip
+     - 1.0%
+     - 0.312%
+     - 0.306%
+     - 110.80 mW, the block at full load
+   * - ``tcs_partition``, from its TopMetal1 straps to the cells and SRAMs
+     - 2.0%
+     - 0.082%
+     - 0.153%
+     - 21.96 mW a partition
+
+The figures come from the release run of ec5699f at the typical corner, over
+the workload's full-load stretch, and ``runs/ir.rst`` gives the worst points.
+Added up, the levels drop at most 0.39% on VDD and 0.46% on VSS.
 
 A flat DRC of the block, or of the chip, with the kit's deck reports 12,288
 ``metal1_pin_Offgrid`` markers inside the 12 SRAMs. They come from one Metal1
@@ -57,15 +183,36 @@ the 5 nm grid and is placed 256 times in each macro. The GDS of the macro is
 the kit's own, unchanged. The block's sign-off reads the SRAMs as black boxes
 and is clean.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` (137 MHz) and ``ring_clk`` (20 MHz) are independent. Both resets
-are asynchronous and active low, and are released through synchronizers
-inside the block, so the chip needs no reset synchronizer for them. In scan
-mode the resets come straight from the ports.
+.. list-table::
+   :header-rows: 1
 
-``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles (150 ns).
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Relation
+   * - ``core_clk``
+     - 137 MHz (7.299 ns)
+     - 25 MHz (40 ns)
+     -
+   * - ``ring_clk``
+     - 20 MHz (50 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to ``core_clk``
+
+Each clock has its own tree in every partition and in the top. Over the flat
+top at the slow corner, ``core_clk`` reaches its registers 2.02 to 2.36 ns
+after the port. Every port budget counts from the tree's arrival at a
+register near its mean, and the hand-off SDC writes that arrival into each
+delay as a number.
+
+``crossing_strobe`` is high in the first cycle of every 25 ns crossing, so
+crossings last three or four core cycles. A strobe that comes fewer than
+three edges after the last accepted one is ignored, and the crossing in
+progress is marked short. The link words must be stable in the strobe cycle
+and the next.
 
 Port timing
 -----------
@@ -74,31 +221,236 @@ Port timing
    :header-rows: 1
 
    * - Ports
+     - Mode
      - Budget outside the block
    * - ``link_data``
-     - 2.6 ns input delay
+     - func
+     - 2.6 ns input delay on ``core_clk``
    * - ``crossing_strobe``, ``counter_reset``
-     - 3.0 ns input delay
+     - func
+     - 3.0 ns input delay on ``core_clk``
    * - ``lane_data``, ``lane_strobe``
-     - 3.6 ns output delay
+     - func
+     - 3.6 ns output delay on ``core_clk``
    * - ``ring_in``, ``ring_shift``, ``ring_out``
+     - func
      - 25 ns on ``ring_clk``
-   * - every port in shift mode
+   * - ``core_rst_n``, ``ring_rst_n``, ``ring_update``
+     - func
+     - none, asynchronous. The block bounds its own path from each pin to
+       the synchronizers to one core cycle
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 1.0 ns on the chain's clock, although they carry nothing
+   * - every port
+     - shift
      - 10 ns of the 40 ns shift period
 
-Each budget counts from the mean arrival of the clock at the block's port
-registers. Ports are characterized with an ``sg13g2_buf_4`` driver and a
-20 fF load.
+Ports are characterized with an ``sg13g2_buf_4`` driver and a 20 fF load.
 
-Modes
------
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain at every level,
+so the chip needs no reset synchronizer for them. While either is asserted,
+no port takes a transfer: link words, strobes and ring shifts are ignored and
+the lanes stay at zero. Either reset can be applied alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - After release
+   * - ``core_rst_n``
+     - every core-clock register to its reset value, held configuration
+       included, so the datapath is off, the lanes carry zeros and the
+       crossing number and index are 0. The ring keeps its shift stages
+     - a strobe at the first edge after release is accepted as crossing 0.
+       One ``ring_update`` restores the configuration from the ring
+   * - ``ring_rst_n``
+     - every ring stage cleared and ``ring_out`` low. The datapath runs on
+       with its configuration. A load under way is dropped or completed,
+       never mixed
+     - a shift at the first ``ring_clk`` edge after release is taken
+
+``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles (150 ns),
+and ``ring_update`` must not be asserted while it is low.
+
+Configuration load
+------------------
+
+After power-up and after every core reset the held configuration is zero: the
+datapath is off, one lane is used and every routing select and constant is
+0. The chip's controller shifts the whole ring in (964 ``ring_clk`` edges
+with ``ring_shift`` high, stage 963 first) and pulses ``ring_update``. The
+ring map is given in the Interface document, under Register ring. To start
+with seven lanes, for example, stages 963 to 961 hold 7 and stage 960 holds 1.
+
+The load is done within 18 core cycles (131 ns) of ``ring_update`` rising at
+the port, whether strobes come or not. The controller must not shift in the
+four ``ring_clk`` cycles (200 ns) that follow the edge which raises
+``ring_update``. A shift inside that wait can leave partly shifted values in
+some units until the next update.
+
+Idle
+----
+
+To idle the block, the controller clears the datapath enable (stage 960) with
+one ring update, and the links carry idle words while both clocks keep
+running. The lanes carry zeros with ``lane_strobe`` low from the first lane
+load after the update is taken, and the datapath clock gates close one
+crossing later. The limit is 15% of full-load power for the standard cells,
+clock trees included. Our own check measured 4.39% on the final netlists with
+extracted parasitics, with all-zero link words in the idle window. An update
+that sets the enable again starts the datapath, and the first frame leaves
+nine crossings after the first crossing taken.
+
+Scan
+----
 
 In functional mode ``scan_mode`` and ``scan_en`` are held low. In shift mode
-both are high and every clock runs at 25 MHz. Before returning to functional
-mode, both resets must be asserted while ``scan_mode`` falls, and the ring
-must be loaded in full before the next ``ring_update``.
+both are high and every clock runs at 25 MHz. With ``scan_mode`` high every
+clock gate is open and each reset comes straight from its port. The scan
+shift simulation uses this sequence:
 
-After power-up and after every core reset the datapath is off and the lanes
-carry zeros. The chip's controller loads the ring (964 bits), pulses
-``ring_update`` and waits the load time given in the interface page before it
-shifts again.
+#. Assert both resets.
+#. Raise ``scan_mode`` and ``scan_en``.
+#. Release both resets, which reach the registers directly and must stay
+   high while the chains shift.
+#. Shift every chain on its own clock.
+#. Assert both resets.
+#. Lower ``scan_en`` and ``scan_mode`` while the resets are still asserted.
+#. Release the resets, and load the ring in full before the next
+   ``ring_update``, because the ring stages hold scan data.
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Partition ``p``
+holds chains ``4p`` to ``4p+3``, and the top's own flops form chains 16 to
+19. The lengths below come from the stitch reports of the placed partition
+and top in the release run of commit ec5699f, 9,598 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Clock
+     - Flops
+   * - 0
+     - ``u_partition_0``
+     - ``core_clk``
+     - 540
+   * - 1
+     - ``u_partition_0``
+     - ``core_clk``
+     - 540
+   * - 2
+     - ``u_partition_0``
+     - ``core_clk``
+     - 539
+   * - 3
+     - ``u_partition_0``
+     - ``ring_clk``
+     - 244
+   * - 4
+     - ``u_partition_1``
+     - ``core_clk``
+     - 540
+   * - 5
+     - ``u_partition_1``
+     - ``core_clk``
+     - 540
+   * - 6
+     - ``u_partition_1``
+     - ``core_clk``
+     - 539
+   * - 7
+     - ``u_partition_1``
+     - ``ring_clk``
+     - 244
+   * - 8
+     - ``u_partition_2``
+     - ``core_clk``
+     - 540
+   * - 9
+     - ``u_partition_2``
+     - ``core_clk``
+     - 540
+   * - 10
+     - ``u_partition_2``
+     - ``core_clk``
+     - 539
+   * - 11
+     - ``u_partition_2``
+     - ``ring_clk``
+     - 244
+   * - 12
+     - ``u_partition_3``
+     - ``core_clk``
+     - 540
+   * - 13
+     - ``u_partition_3``
+     - ``core_clk``
+     - 540
+   * - 14
+     - ``u_partition_3``
+     - ``core_clk``
+     - 539
+   * - 15
+     - ``u_partition_3``
+     - ``ring_clk``
+     - 244
+   * - 16
+     - top
+     - ``core_clk``
+     - 713
+   * - 17
+     - top
+     - ``core_clk``
+     - 713
+   * - 18
+     - top
+     - ``core_clk``
+     - 712
+   * - 19
+     - top
+     - ``ring_clk``
+     - 8
+
+The longest chain takes 713 shift cycles, 28.5 us at 25 MHz. The shift
+constraints hold ``scan_en`` high, so capture cycles are not timed by the
+block's constraints.
+
+SRAM test pins
+--------------
+
+The SRAMs have no test access from the chip. Each macro's BIST port is held
+inactive inside its wrapper, and none of these pins reaches a port of the
+block. The macros are not in any scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Held at
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all zeros
+   * - ``A_BM`` (write mask of the functional port)
+     - all ones
+   * - ``A_DLY``
+     - 1, as the data sheet recommends
+
+Open items
+----------
+
+* The block's DRC leaves density unchecked, so fill and the density check
+  belong to the chip. The SRAMs are read as black boxes there, and the flat
+  DRC markers above stay.
+* No test patterns are made for the chains. The scan shift simulation shows
+  only that all 20 chains shift, and capture is not timed.
+* The sign-off testbench stays at the ports, so the parity run and the clock
+  gate checks run only in the probe build of the testbench.

@@ -162,6 +162,56 @@ the macros.
      - 0
      - 0
      - 292,251
+   * - `Closure <closure.rst>`_
+     - 38af96b, release run
+     - partition
+     - sign-off run, SIGNOFF PASS
+     - +1.070
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 279,372
+   * - `Closure <closure.rst>`_
+     - 38af96b, release run
+     - top
+     - global placement, before sizing
+     - +0.155
+     - 0
+     - +0.253
+     - not routed
+     -
+     -
+   * - `Closure <closure.rst>`_
+     - 38af96b, release run
+     - top
+     - sign-off run, SIGNOFF PASS
+     - +0.345
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 294,673
+   * - `Closure <closure.rst>`_
+     - ec5699f, release 1.0
+     - partition
+     - sign-off run, SIGNOFF PASS
+     - +1.070
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 279,372
+   * - `Closure <closure.rst>`_
+     - ec5699f, release 1.0
+     - top
+     - sign-off run, SIGNOFF PASS
+     - +0.673
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 293,418
 
 Other records:
 
@@ -172,3 +222,11 @@ Other records:
   top.
 * `Review cases <review-cases.rst>`_: the second review's failing cases, the
   load and ring reset fix, and the release run that signed off both levels.
+* `Closure <closure.rst>`_: the fixed outline, power and drop at full load,
+  hold repaired in both modes with the ECO stage, and the top's setup margin.
+* `Release 1.0 <release-1.0.rst>`_: the release run, its verdicts and every
+  figure per level.
+* `Timing <timing.rst>`_, `IR drop <ir.rst>`_ and `Latency <latency.rst>`_:
+  the records of release 1.0.
+* `SRAM release <sram-release.rst>`_: what the release script derives and
+  the failed link of a withdrawn macro.

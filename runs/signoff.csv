@@ -2,42 +2,46 @@ name,figure,value
 tcs_partition,bench_busy_end_ns,73644
 tcs_partition,bench_busy_start_ns,51479
 tcs_partition,bench_cycles,10090
+tcs_partition,bench_frames_latency_9,920
+tcs_partition,bench_frames_latency_total,920
 tcs_partition,bench_idle_end_ns,51017
 tcs_partition,bench_idle_start_ns,48829
 tcs_partition,bench_latency_max_crossings,9
 tcs_partition,bench_latency_min_crossings,9
 tcs_partition,bench_throughput,64
-tcs_partition,cell_area_um2,277371
+tcs_partition,cell_area_um2,279372
 tcs_partition,core_area_um2,771084
 tcs_partition,die_area_um2,792450
 tcs_partition,excepted_endpoints,986
 tcs_partition,exceptions,10
-tcs_partition,hold_slack_ns,0.025863
+tcs_partition,hold_slack_ns,0.152875
 tcs_partition,max_delays_ns,50.799
 tcs_partition,period_ns,7.299
-tcs_partition,power_mw,5.62992
-tcs_partition,setup_slack_ns,0.918523
+tcs_partition,power_mw,21.9586
+tcs_partition,setup_slack_ns,1.06963
 tcs_partition,synth_cells,15888
 tcs_partition,timed_endpoints,12221
-tcs_partition,wire_length_um,949297
+tcs_partition,wire_length_um,948521
 tcs_top,bench_busy_end_ns,73644
 tcs_top,bench_busy_start_ns,51479
 tcs_top,bench_cycles,10090
+tcs_top,bench_frames_latency_9,920
+tcs_top,bench_frames_latency_total,920
 tcs_top,bench_idle_end_ns,51017
 tcs_top,bench_idle_start_ns,48829
 tcs_top,bench_latency_max_crossings,9
 tcs_top,bench_latency_min_crossings,9
 tcs_top,bench_throughput,64
-tcs_top,cell_area_um2,292251
-tcs_top,core_area_um2,4.03276e+06
+tcs_top,cell_area_um2,293418
+tcs_top,core_area_um2,4.00875e+06
 tcs_top,die_area_um2,4.03276e+06
 tcs_top,excepted_endpoints,72
 tcs_top,exceptions,12
-tcs_top,hold_slack_ns,0.110547
+tcs_top,hold_slack_ns,0.11976
 tcs_top,max_delays_ns,47.299
 tcs_top,period_ns,7.299
-tcs_top,power_mw,31.3705
-tcs_top,setup_slack_ns,0.790522
-tcs_top,synth_cells,15213
+tcs_top,power_mw,110.797
+tcs_top,setup_slack_ns,0.673455
+tcs_top,synth_cells,15550
 tcs_top,timed_endpoints,14660
-tcs_top,wire_length_um,2.02727e+06
+tcs_top,wire_length_um,2.16523e+06
