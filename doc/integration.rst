@@ -121,11 +121,11 @@ Supplies
 --------
 
 The block has one supply, ``VDD`` and ``VSS``. The SRAM array supply
-(``VDDARRAY!``) is tied to ``VDD`` inside the partitions. TopMetal2 straps,
-10 um wide, run across the whole die, ``VDD`` and ``VSS`` each every 50.4 um,
-and reach the partitions' TopMetal1 straps through TopVia2. Chip integration
-feeds every strap at both ends, on the west and east die edges. The
-southmost ``VDD`` strap lies at the die edge and is 5 um wide.
+(``VDDARRAY!``) is tied to ``VDD`` inside the partitions. TopMetal2 straps
+run across the whole die, ``VDD`` and ``VSS`` each every 50.4 um, and reach
+the partitions' TopMetal1 straps through TopVia2. Chip integration feeds
+every strap at both ends, on the west and east die edges. The two southmost
+straps are 2.5 um wide and the rest 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +136,19 @@ southmost ``VDD`` strap lies at the die edge and is 5 um wide.
      - Feed points (x)
    * - ``VDD``
      - 26
-     - 6.0 um, then 50.4 to 1260.0 um every 50.4 um
+     - 6.0 um (2.5 um wide), then 54.18 to 1263.78 um every 50.4 um
      - 1.0 and 3174.2 um
    * - ``VSS``
-     - 25
-     - 25.2 to 1234.8 um every 50.4 um
+     - 26
+     - 14.0 um (2.5 um wide), then 28.98 to 1238.58 um every 50.4 um
      - 1.0 and 3174.2 um
+
+The sign-off configuration gives its feed points at y = 6.0 um and then
+every 50.4 um from 50.4 um for ``VDD``, and every 50.4 um from 25.2 um for
+``VSS``. They were set before the core moved one row up, so they now lie
+3.78 um below the centre of each 10 um strap, still on it, and the narrow
+``VSS`` strap at 14.0 um has no feed point of its own in the analysis. It
+is fed through the grid, and the chip should feed it like the others.
 
 The sign-off IR analysis takes its sources at these points, and not along
 the whole strap that the pin covers. Feed the block on TopMetal2 only. The
