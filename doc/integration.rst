@@ -39,7 +39,8 @@ the hand-off SDC) and compares every port's slack with the routed top's.
      - the routed netlists of both levels, the top holding the partitions
        as instances
    * - SPEF
-     - parasitics of both levels at the slow and the fast corner
+     - parasitics of both levels at the slow, typical and fast corners, as
+       the sign-off runs extracted them
    * - SDC
      - one stand-alone file per mode (``func`` and ``shift``), in which every
        port budget is a plain number against the ideal clock edge: the
@@ -47,13 +48,24 @@ the hand-off SDC) and compares every port's slack with the routed top's.
        register, taken at the slow corner for ``-max`` and at the fast corner
        for ``-min``
    * - Manifest
-     - file names and checksums
+     - file names and checksums, the commit and the sign-off runs
 
 For flat timing of the block inside the chip, read the top's netlist and
 SPEF and put the partition's netlist and SPEF into all four instances. This
 is how our own flat timing check runs. The Liberty views stand in where the
 chip is timed on abstracts. The SRAM's fast Liberty in the kit is given at
 -55 C, and the views take it as it is.
+
+The views have limits that the integration check shows. They are written
+from the functional constraints, so shift mode at the chip must be timed on
+the netlists. ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are bounded
+inside the block by a maximum delay that leaves out clock latency, which a
+Liberty arc cannot express, so the views read 0.9 to 2.2 ns more slack on
+them than the routed top; take the routed top's figures for these three. An
+output's delay in the stand-alone SDC loses the common clock path credit
+that the block's own reference register gets, so the views read up to
+0.33 ns less setup slack on outputs than the routed top, which errs on the
+safe side.
 
 Outline and pins
 ----------------

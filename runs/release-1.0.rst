@@ -136,5 +136,30 @@ Hand-off set
     handoff-check-selftest: PASS, the check failed on tests/cases/handoff_port_removed.py
     handoff-views-selftest: PASS, the abstract and GDS checks failed on tests/cases/handoff_lef_broken.py and tests/cases/handoff_gds_sram_empty.py
 
+The integration check loaded the views as a chip would and compared each
+port group's slack with the routed top's (lines from
+``build/handoff_check/report.txt``)::
+
+    abstract       build/handoff/tcs_top.lef
+    timing views   build/handoff/tcs_top_slow.lib (setup), build/handoff/tcs_top_fast.lib (hold)
+    constraints    build/handoff/tcs_top.func.sdc
+    routed top     build/tcs_top/final/final.odb, build/handoff/tcs_top_slow.spef and _fast.spef, constraints/tcs_top.func.sdc
+
+    check  corner group            ports   routed     view  view - routed   allowed         result
+    setup  slow   link_data          512    2.649    2.650  +0.001 +0.001   -0.250 +0.250   pass
+    setup  slow   lane_data          224    1.226    1.018  -0.257 -0.207   -0.534 +0.250   pass
+    setup  slow   scan_out            20    1.700    1.627  -0.330 -0.069   -0.534 +0.250   pass
+    setup  slow   ring_update          1    6.698    8.784  +2.087 +2.087                   bound by set_max_delay, not compared
+    hold   fast   lane_data          224    0.180    0.079  -0.127 -0.101   -0.190 +0.050   pass
+    hold   fast   scan_in             20    0.228    0.222  -0.006 +0.038   -0.050 +0.050   pass
+
+Inputs agree within 9 ps at setup and hold, apart from ``scan_in``, whose
+0.28 pF port wires the view lumps into one load. Outputs read up to 0.33 ns
+less setup and 0.13 ns less hold slack through the views, because a plain
+output delay gets no common clock path credit. The raw resets and
+``ring_update`` were listed but not compared, since a Liberty arc cannot
+leave out the capture clock's latency as their bound does. Shift mode and the
+typical view were not compared.
+
 The manifest calls the tree not clean because ``--record`` had rewritten
 ``runs/signoff.csv`` by then; no other file differed from the commit.
