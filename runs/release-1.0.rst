@@ -163,3 +163,17 @@ typical view were not compared.
 
 The manifest calls the tree not clean because ``--record`` had rewritten
 ``runs/signoff.csv`` by then; no other file differed from the commit.
+
+Run of the tag
+--------------
+
+The tag ``v1.0`` (commit b7bdefc) adds to ec5699f only this record, the other
+records and documents, and ``runs/signoff.csv`` from the run above. A second
+run in a clean clone of the tag, again with a new home folder and ``make
+signoff SIGNOFF_OPTIONS=--record``, took 80 minutes beside a CI run and
+ended with exit status 0. Both levels gave SIGNOFF PASS with the same
+numbers of checks, all 114 figures of each level's ``report.json`` equal to
+the run above, and ``runs/signoff.csv`` unchanged. Every own check and the
+hand-off checks printed the same lines, the floorplan and scan target check
+passed at both levels, and the manifest called the tree clean. The GDS and
+SPEF files differ from the first run's only in the dates in their headers.
