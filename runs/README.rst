@@ -212,6 +212,26 @@ the macros.
      - 0
      - 0
      - 293,418
+   * - `Release 1.0 <release-1.0.rst>`_
+     - b7bdefc, tag v1.0
+     - partition
+     - sign-off run, SIGNOFF PASS
+     - +1.070
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 279,372
+   * - `Release 1.0 <release-1.0.rst>`_
+     - b7bdefc, tag v1.0
+     - top
+     - sign-off run, SIGNOFF PASS
+     - +0.673
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 293,418
 
 Other records:
 
