@@ -37,3 +37,10 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 793000
+
+# Full-load power, release 1.1: the partition's standard cells at least 20%
+# below release 1.0 (15.04 of 21.96 mW with its three SRAMs)
+
+[[goal]]
+figure = "power_mw"
+max = 18.9

@@ -86,3 +86,11 @@ max = 9
 [[goal]]
 figure = "die_area_um2"
 max = 4033000
+
+# Full-load power, release 1.1: standard-cell power of the whole block at least
+# 20% below release 1.0 (4 x 15.04 + 22.96 = 83.1 mW of 110.8 mW with the
+# SRAMs), at the typical corner over the workload's full-load stretch
+
+[[goal]]
+figure = "power_mw"
+max = 94.0
