@@ -22,6 +22,8 @@ include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/power.mk
 -include scripts/layout_checks.mk
+-include scripts/feed_points.mk
+-include scripts/register_groups.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
@@ -89,11 +91,12 @@ $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 # The whole run rebuilds every level to GDS first. Until the layout writes
 # final databases, it stops where the flow stops.
 .PHONY: signoff signoff-early
-# Every level is rebuilt to GDS, then the sign-off command judges the
-# partition and the top, the project's own checks run on the final
-# netlists, and the hand-off views are built from the signed-off layouts.
-# A failure of one step does not stop the others, so one run lists every
-# open item.
+# Every level is rebuilt to GDS. The top's feed points are compared with its
+# straps and the floorplan and scan targets checked at both levels, then the
+# sign-off command judges the partition and the top, the project's own
+# checks run on the final netlists, and the hand-off views are built from
+# the signed-off layouts. A failure of one step does not stop the others,
+# so one run lists every open item.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 signoff: synth
@@ -101,6 +104,9 @@ signoff: synth
 	$(MAKE) partition_views
 	$(MAKE) final LEVEL=tcs_top
 	status=0; \
+	$(MAKE) -k check-feed-points check-feed-points-selftest || status=1; \
+	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_partition || status=1; \
+	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_top || status=1; \
 	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/tcs_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) own-checks || status=1; \

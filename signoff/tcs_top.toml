@@ -1,4 +1,4 @@
-include = "signoff/tcs_top.limits.toml"
+include = ["signoff/tcs_top.limits.toml", "signoff/tcs_top.feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -32,65 +32,12 @@ sdc = ["constraints/tcs_top.shift.sdc"]
 # idle window before it. The partition's run uses the same window.
 # Chip integration feeds every TopMetal2 strap at its west and east end on the
 # die edge. The block pins cover each whole strap, which would feed it along
-# its full length, so the points are given here.
+# its full length, so the feed points are given as sources in the included
+# signoff/tcs_top.feed_points.toml, which make feed-points writes from the
+# straps of the final layout.
 [power]
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-sources.VDD = [
-  ["TopMetal2", 1.0, 6.0], ["TopMetal2", 3174.2, 6.0],
-  ["TopMetal2", 1.0, 50.4], ["TopMetal2", 3174.2, 50.4],
-  ["TopMetal2", 1.0, 100.8], ["TopMetal2", 3174.2, 100.8],
-  ["TopMetal2", 1.0, 151.2], ["TopMetal2", 3174.2, 151.2],
-  ["TopMetal2", 1.0, 201.6], ["TopMetal2", 3174.2, 201.6],
-  ["TopMetal2", 1.0, 252.0], ["TopMetal2", 3174.2, 252.0],
-  ["TopMetal2", 1.0, 302.4], ["TopMetal2", 3174.2, 302.4],
-  ["TopMetal2", 1.0, 352.8], ["TopMetal2", 3174.2, 352.8],
-  ["TopMetal2", 1.0, 403.2], ["TopMetal2", 3174.2, 403.2],
-  ["TopMetal2", 1.0, 453.6], ["TopMetal2", 3174.2, 453.6],
-  ["TopMetal2", 1.0, 504.0], ["TopMetal2", 3174.2, 504.0],
-  ["TopMetal2", 1.0, 554.4], ["TopMetal2", 3174.2, 554.4],
-  ["TopMetal2", 1.0, 604.8], ["TopMetal2", 3174.2, 604.8],
-  ["TopMetal2", 1.0, 655.2], ["TopMetal2", 3174.2, 655.2],
-  ["TopMetal2", 1.0, 705.6], ["TopMetal2", 3174.2, 705.6],
-  ["TopMetal2", 1.0, 756.0], ["TopMetal2", 3174.2, 756.0],
-  ["TopMetal2", 1.0, 806.4], ["TopMetal2", 3174.2, 806.4],
-  ["TopMetal2", 1.0, 856.8], ["TopMetal2", 3174.2, 856.8],
-  ["TopMetal2", 1.0, 907.2], ["TopMetal2", 3174.2, 907.2],
-  ["TopMetal2", 1.0, 957.6], ["TopMetal2", 3174.2, 957.6],
-  ["TopMetal2", 1.0, 1008.0], ["TopMetal2", 3174.2, 1008.0],
-  ["TopMetal2", 1.0, 1058.4], ["TopMetal2", 3174.2, 1058.4],
-  ["TopMetal2", 1.0, 1108.8], ["TopMetal2", 3174.2, 1108.8],
-  ["TopMetal2", 1.0, 1159.2], ["TopMetal2", 3174.2, 1159.2],
-  ["TopMetal2", 1.0, 1209.6], ["TopMetal2", 3174.2, 1209.6],
-  ["TopMetal2", 1.0, 1260.0], ["TopMetal2", 3174.2, 1260.0]
-]
-sources.VSS = [
-  ["TopMetal2", 1.0, 25.2], ["TopMetal2", 3174.2, 25.2],
-  ["TopMetal2", 1.0, 75.6], ["TopMetal2", 3174.2, 75.6],
-  ["TopMetal2", 1.0, 126.0], ["TopMetal2", 3174.2, 126.0],
-  ["TopMetal2", 1.0, 176.4], ["TopMetal2", 3174.2, 176.4],
-  ["TopMetal2", 1.0, 226.8], ["TopMetal2", 3174.2, 226.8],
-  ["TopMetal2", 1.0, 277.2], ["TopMetal2", 3174.2, 277.2],
-  ["TopMetal2", 1.0, 327.6], ["TopMetal2", 3174.2, 327.6],
-  ["TopMetal2", 1.0, 378.0], ["TopMetal2", 3174.2, 378.0],
-  ["TopMetal2", 1.0, 428.4], ["TopMetal2", 3174.2, 428.4],
-  ["TopMetal2", 1.0, 478.8], ["TopMetal2", 3174.2, 478.8],
-  ["TopMetal2", 1.0, 529.2], ["TopMetal2", 3174.2, 529.2],
-  ["TopMetal2", 1.0, 579.6], ["TopMetal2", 3174.2, 579.6],
-  ["TopMetal2", 1.0, 630.0], ["TopMetal2", 3174.2, 630.0],
-  ["TopMetal2", 1.0, 680.4], ["TopMetal2", 3174.2, 680.4],
-  ["TopMetal2", 1.0, 730.8], ["TopMetal2", 3174.2, 730.8],
-  ["TopMetal2", 1.0, 781.2], ["TopMetal2", 3174.2, 781.2],
-  ["TopMetal2", 1.0, 831.6], ["TopMetal2", 3174.2, 831.6],
-  ["TopMetal2", 1.0, 882.0], ["TopMetal2", 3174.2, 882.0],
-  ["TopMetal2", 1.0, 932.4], ["TopMetal2", 3174.2, 932.4],
-  ["TopMetal2", 1.0, 982.8], ["TopMetal2", 3174.2, 982.8],
-  ["TopMetal2", 1.0, 1033.2], ["TopMetal2", 3174.2, 1033.2],
-  ["TopMetal2", 1.0, 1083.6], ["TopMetal2", 3174.2, 1083.6],
-  ["TopMetal2", 1.0, 1134.0], ["TopMetal2", 3174.2, 1134.0],
-  ["TopMetal2", 1.0, 1184.4], ["TopMetal2", 3174.2, 1184.4],
-  ["TopMetal2", 1.0, 1234.8], ["TopMetal2", 3174.2, 1234.8]
-]
 
 # Buffer macros inside the partitions, from the project's SRAM release
 [[macro]]
