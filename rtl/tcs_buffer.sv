@@ -70,11 +70,20 @@ module tcs_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+
+  tcs_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (phase_5 | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slots    <= '0;
       write_word_tag <= '0;
-    end else if (phase_5) begin
+    end else begin
       write_slots    <= slot_word;
       write_word_tag <= write_tag;
     end

@@ -1,8 +1,8 @@
-// One calibration lane: scale a cell by its constant, then encode the log code
+// One calibration lane: scale a cell by its constant, then encode the log code.
+// Its clock is gated, so the stage loads at every edge it sees.
 module tcs_calibrator_lane (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        load,
   input  logic [6:0]  lane_cell,
   input  logic [10:0] calibration,
   output logic [7:0]  code
@@ -30,7 +30,7 @@ module tcs_calibrator_lane (
     if (!rst_n) begin
       product <= '0;
       shift   <= '0;
-    end else if (load) begin
+    end else begin
       product <= product_next;
       shift   <= shift_next;
     end

@@ -2,6 +2,7 @@
 module tcs_cell_router (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         load,
   input  logic [127:0] link_words,
   input  logic [63:0]  routing,
@@ -21,10 +22,19 @@ module tcs_cell_router (
   end
 
   // Slot registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic slot_clk;
+
+  tcs_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (load | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slots <= '0;
-    end else if (load) begin
+    end else begin
       for (int slot = 0; slot < 16; slot++) begin
         slots[7*slot +: 7] <= physical[routing[4*slot +: 4]];
       end

@@ -6,6 +6,7 @@
 module tcs_cutoff (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         held_enable,
   input  logic         crossing_start,
   input  logic [2:0]   crossing_index,
@@ -17,6 +18,7 @@ module tcs_cutoff (
   output logic [2:0]   number_index,
   output logic         vote_write,
   output logic [2:0]   vote_index,
+  output logic         hist_load,
   output logic         hold_load,
   output logic         cutoff_valid,
   output logic [2:0]   cutoff_index,
@@ -89,6 +91,7 @@ module tcs_cutoff (
   assign number_index = stage_index[3];
   assign vote_write   = stage_taken[6];
   assign vote_index   = stage_index[6];
+  assign hist_load    = stage_taken[6];
   assign hold_load    = stage_taken[8];
   assign cutoff_valid = stage_taken[10];
   assign cutoff_index = stage_index[10];
@@ -104,6 +107,34 @@ module tcs_cutoff (
     end
   end
 
+  // Stage clocks
+  // Each stage loads only at the edge where its crossing passes, so the pair
+  // sums must stand from stage 6 until the search at stage 9 has read them.
+  logic window_clk;
+  logic suffix_clk;
+  logic result_clk;
+
+  tcs_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (stage_taken[7] | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (window_clk)
+  );
+
+  tcs_clock_gate u_suffix_gate (
+    .clk        (clk),
+    .enable     (stage_taken[8] | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (suffix_clk)
+  );
+
+  tcs_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (stage_taken[9] | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (result_clk)
+  );
+
   // Total histogram, summed over windows of four bins
   // The first two steps of the suffix sum sit here to even out the stages.
   // S(0) is never needed, so bin 0 of the total is left out. The cutoff is
@@ -115,7 +146,7 @@ module tcs_cutoff (
     window_next = widen_window(widen_window(total, 1), 2);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
     end else begin
@@ -126,7 +157,7 @@ module tcs_cutoff (
   // Suffix sums
   assign suffix_next = widen_window(widen_window(widen_window(window, 4), 8), 16);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge suffix_clk or negedge rst_n) begin
     if (!rst_n) begin
       suffix <= '0;
     end else begin
@@ -156,7 +187,7 @@ module tcs_cutoff (
     remainder = budget - above_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       cutoff_bin     <= '0;
       cutoff_lanes   <= 3'd1;

@@ -6,6 +6,7 @@
 module tcs_frame (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         held_enable,
   input  logic         strobe_accepted,
   input  logic         crossing_start,
@@ -69,27 +70,59 @@ module tcs_frame (
   end
 
   // Header table
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each field group has its own gate, opened by its write strobe.
+  logic number_clk;
+  logic vote_clk;
+  logic cutoff_clk;
+
+  tcs_clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (number_write | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (number_clk)
+  );
+
+  tcs_clock_gate u_vote_gate (
+    .clk        (clk),
+    .enable     (vote_write | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (vote_clk)
+  );
+
+  tcs_clock_gate u_cutoff_gate (
+    .clk        (clk),
+    .enable     (cutoff_write | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (cutoff_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_number    <= '0;
-      entry_short     <= '0;
+      entry_number <= '0;
+      entry_short  <= '0;
+    end else begin
+      entry_number[number_index] <= crossing_number;
+      entry_short[number_index]  <= short_crossing;
+    end
+  end
+
+  always_ff @(posedge vote_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_bunch     <= '0;
       entry_vote_fail <= '0;
-      entry_bin       <= '0;
-      entry_lanes     <= '0;
     end else begin
-      if (number_write) begin
-        entry_number[number_index] <= crossing_number;
-        entry_short[number_index]  <= short_crossing;
-      end
-      if (vote_write) begin
-        entry_bunch[vote_index]     <= voted_bunch;
-        entry_vote_fail[vote_index] <= winner == 4'd0;
-      end
-      if (cutoff_write) begin
-        entry_bin[cutoff_index]   <= cutoff_bin;
-        entry_lanes[cutoff_index] <= cutoff_lanes;
-      end
+      entry_bunch[vote_index]     <= voted_bunch;
+      entry_vote_fail[vote_index] <= winner == 4'd0;
+    end
+  end
+
+  always_ff @(posedge cutoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_bin   <= '0;
+      entry_lanes <= '0;
+    end else begin
+      entry_bin[cutoff_index]   <= cutoff_bin;
+      entry_lanes[cutoff_index] <= cutoff_lanes;
     end
   end
 
@@ -129,21 +162,35 @@ module tcs_frame (
   // Frame register
   // frame_lanes marks the lanes that carry this frame. Lane 0 is on for
   // every taken frame, so its bit also raises lane_strobe.
+  logic frame_clk;
+  logic lane_clk;
+
+  tcs_clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (crossing_start | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= '0;
+    end else begin
+      frame <= {entry_number[crossing_index],
+                entry_bin[crossing_index],
+                cell_total,
+                entry_bunch[crossing_index],
+                entry_vote_fail[crossing_index],
+                west_error || east_error,
+                entry_short[crossing_index],
+                cell_fields};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame       <= '0;
       frame_lanes <= '0;
     end else begin
-      if (crossing_start) begin
-        frame <= {entry_number[crossing_index],
-                  entry_bin[crossing_index],
-                  cell_total,
-                  entry_bunch[crossing_index],
-                  entry_vote_fail[crossing_index],
-                  west_error || east_error,
-                  entry_short[crossing_index],
-                  cell_fields};
-      end
       for (int j = 0; j < 7; j++) begin
         if (!held_enable) begin
           frame_lanes[j] <= 1'b0;
@@ -155,16 +202,29 @@ module tcs_frame (
   end
 
   // Lanes
+  // The lane register's gate is open during the core reset like every
+  // other, or it would keep its power-up value until the first frame.
+  tcs_clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (strobe_accepted | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_data <= '0;
+    end else begin
+      for (int j = 0; j < 7; j++) begin
+        lane_data[32*j +: 32] <= frame_lanes[j] ? frame[223 - 32*j -: 32] : 32'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_data   <= '0;
       lane_strobe <= 1'b0;
     end else begin
-      if (strobe_accepted) begin
-        for (int j = 0; j < 7; j++) begin
-          lane_data[32*j +: 32] <= frame_lanes[j] ? frame[223 - 32*j -: 32] : 32'd0;
-        end
-      end
       lane_strobe <= strobe_accepted && frame_lanes[0];
     end
   end

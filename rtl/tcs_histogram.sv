@@ -2,6 +2,7 @@
 module tcs_histogram (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         load,
   input  logic [127:0] codes,
   output logic [159:0] hist_bins
@@ -23,10 +24,20 @@ module tcs_histogram (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bin registers
+  logic bin_clk;
+
+  tcs_clock_gate u_bin_gate (
+    .clk        (clk),
+    .enable     (load | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_bins <= '0;
-    end else if (load) begin
+    end else begin
       hist_bins <= counts;
     end
   end

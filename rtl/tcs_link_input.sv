@@ -2,8 +2,10 @@
 module tcs_link_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic [127:0] link_data,
   input  logic         phase_1,
+  input  logic         phase_2,
   input  logic         phase_3,
   input  logic         phase_5,
   output logic [127:0] link_words,
@@ -12,7 +14,19 @@ module tcs_link_input (
 );
 
   // Link register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The words are only read at the edge after crossing_start, and the top
+  // accepts strobes at least three edges apart, so the register can stand
+  // still in the two cycles after a taken crossing starts.
+  logic link_clk;
+
+  tcs_clock_gate u_link_gate (
+    .clk        (clk),
+    .enable     (~(phase_1 | phase_2) | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_words <= '0;
     end else begin

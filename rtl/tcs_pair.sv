@@ -6,10 +6,12 @@
 module tcs_pair (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         held_enable,
   input  logic         strobe_accepted,
   input  logic [159:0] even_hist,
   input  logic [159:0] odd_hist,
+  input  logic         hist_load,
   input  logic         hold_load,
   output logic [191:0] pair_hist,
   input  logic         entry_valid,
@@ -46,7 +48,18 @@ module tcs_pair (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sum loads at the first edge of the partitions' three cycles of
+  // holding the histogram, and stands until the next crossing's.
+  logic hist_clk;
+
+  tcs_clock_gate u_hist_gate (
+    .clk        (clk),
+    .enable     (hist_load | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_hist <= '0;
     end else begin
@@ -57,10 +70,19 @@ module tcs_pair (
   // Even histogram held for the split
   // The partition keeps its histogram for three cycles only, and the cutoff
   // bin comes back later, so we copy it at s+9, its last safe edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic hold_clk;
+
+  tcs_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (hold_load | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       even_hold <= '0;
-    end else if (hold_load) begin
+    end else begin
       even_hold <= even_hist;
     end
   end
@@ -98,12 +120,21 @@ module tcs_pair (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic list_clk;
+
+  tcs_clock_gate u_list_gate (
+    .clk        (clk),
+    .enable     (strobe_accepted | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_cells <= '0;
       pair_count <= '0;
       pair_error <= 1'b0;
-    end else if (strobe_accepted) begin
+    end else begin
       pair_cells <= even_list | odd_shifted;
       pair_count <= {1'b0, even_count} + {1'b0, odd_count};
       pair_error <= even_error || odd_error;

@@ -152,8 +152,10 @@ module tcs_partition (
   tcs_link_input u_link_input (
     .clk           (datapath_clk),
     .rst_n         (core_reset_n),
+    .scan_mode     (scan_mode),
     .link_data     (link_data),
     .phase_1       (phase_1),
+    .phase_2       (phase_2),
     .phase_3       (phase_3),
     .phase_5       (phase_5),
     .link_words    (link_words),
@@ -167,6 +169,7 @@ module tcs_partition (
   tcs_cell_router u_router (
     .clk       (datapath_clk),
     .rst_n     (core_reset_n),
+    .scan_mode (scan_mode),
     .load      (phase_1),
     .link_words(link_words),
     .routing   (held[63:0]),
@@ -181,6 +184,7 @@ module tcs_partition (
   ) u_calibrator (
     .clk        (datapath_clk),
     .rst_n      (core_reset_n),
+    .scan_mode  (scan_mode),
     .phase_2    (phase_2),
     .phase_3    (phase_3),
     .phase_4    (phase_4),
@@ -193,6 +197,7 @@ module tcs_partition (
   tcs_histogram u_histogram (
     .clk      (datapath_clk),
     .rst_n    (core_reset_n),
+    .scan_mode(scan_mode),
     .load     (phase_5),
     .codes    (codes),
     .hist_bins(hist_bins)
@@ -233,6 +238,7 @@ module tcs_partition (
   tcs_selector u_selector (
     .clk            (datapath_clk),
     .rst_n          (core_reset_n),
+    .scan_mode      (scan_mode),
     .select         (phase_1),
     .pack           (phase_2),
     .read_codes     (read_codes),

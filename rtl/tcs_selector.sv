@@ -6,6 +6,7 @@
 module tcs_selector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         select,
   input  logic         pack,
   input  logic [127:0] read_codes,
@@ -56,11 +57,20 @@ module tcs_selector (
   logic [15:0] chosen;
   logic        error;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic select_clk;
+
+  tcs_clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (select | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       chosen <= '0;
       error  <= 1'b0;
-    end else if (select) begin
+    end else begin
       chosen <= (above | allowed) & {16{word_good & entry_good}};
       error  <= ~word_good | ~entry_good | ~&parity_good;
     end
@@ -87,12 +97,21 @@ module tcs_selector (
   // not fit the field, so it is held at 14 like the places.
   assign chosen_total = count_below(chosen, 16);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pack_clk;
+
+  tcs_clock_gate u_pack_gate (
+    .clk        (clk),
+    .enable     (pack | ~rst_n),
+    .test_enable(scan_mode),
+    .gated_clk  (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       packed_cells <= '0;
       packed_count <= '0;
       packed_error <= 1'b0;
-    end else if (pack) begin
+    end else begin
       packed_cells <= packed_next;
       packed_count <= (chosen_total > 5'd14) ? 4'd14 : chosen_total[3:0];
       packed_error <= error;

@@ -51,6 +51,7 @@ module tcs_top (
   logic [2:0]        number_index;
   logic              vote_write;
   logic [2:0]        vote_index;
+  logic              hist_load;
   logic              hold_load;
   logic              cutoff_valid;
   logic [2:0]        cutoff_index;
@@ -273,10 +274,12 @@ module tcs_top (
   tcs_pair u_pair_west (
     .clk            (datapath_clk),
     .rst_n          (core_reset_n),
+    .scan_mode      (scan_mode),
     .held_enable    (held_enable),
     .strobe_accepted(strobe_accepted),
     .even_hist      (hist_bins[0]),
     .odd_hist       (hist_bins[1]),
+    .hist_load      (hist_load),
     .hold_load      (hold_load),
     .pair_hist      (west_hist),
     .entry_valid    (cutoff_valid),
@@ -302,10 +305,12 @@ module tcs_top (
   tcs_pair u_pair_east (
     .clk            (datapath_clk),
     .rst_n          (core_reset_n),
+    .scan_mode      (scan_mode),
     .held_enable    (held_enable),
     .strobe_accepted(strobe_accepted),
     .even_hist      (hist_bins[2]),
     .odd_hist       (hist_bins[3]),
+    .hist_load      (hist_load),
     .hold_load      (hold_load),
     .pair_hist      (east_hist),
     .entry_valid    (cutoff_valid),
@@ -332,6 +337,7 @@ module tcs_top (
   tcs_cutoff u_cutoff (
     .clk            (datapath_clk),
     .rst_n          (core_reset_n),
+    .scan_mode      (scan_mode),
     .held_enable    (held_enable),
     .crossing_start (crossing_start),
     .crossing_index (crossing_index[2:0]),
@@ -343,6 +349,7 @@ module tcs_top (
     .number_index   (number_index),
     .vote_write     (vote_write),
     .vote_index     (vote_index),
+    .hist_load      (hist_load),
     .hold_load      (hold_load),
     .cutoff_valid   (cutoff_valid),
     .cutoff_index   (cutoff_index),
@@ -356,6 +363,7 @@ module tcs_top (
   tcs_frame u_frame (
     .clk                (datapath_clk),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .held_enable        (held_enable),
     .strobe_accepted    (strobe_accepted),
     .crossing_start     (crossing_start),
