@@ -477,6 +477,177 @@ runs. The gates close one crossing later, so all valid bits are clear before
 the clocks stop, and the first frame after an enable is exactly the first
 crossing taken.
 
+Register group gates
+~~~~~~~~~~~~~~~~~~~~
+
+Behind the datapath gate most pipeline registers load once per crossing, but
+a crossing lasts about 3.3 core cycles, so in release 1.0 they saw three
+clock edges for every load and held their value through a multiplexer. The
+register group record of 1.0 (``runs/power-groups.rst``) measured 888 such
+flops in a partition taking 5.5 mW of its 15.0 mW of standard-cell power, and
+about 2,000 in the top taking 11.8 mW of 23.0 mW, counting the pair sums,
+window and suffix, which load in every cycle but take new data once per
+crossing. Release 1.1 gives each such group its own clock gate, opened by the
+strobe that loaded it in 1.0, and drops its load multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Gate
+     - Enable
+     - Edges per crossing
+     - Area (um2, removed / added)
+   * - partition
+     - link register
+     - ``u_link_input.u_link_gate``
+     - not ``phase_1`` or ``phase_2``
+     - 1.3
+     - 0 / 31
+   * - partition
+     - router slots
+     - ``u_router.u_slot_gate``
+     - ``phase_1`` (``crossing_start`` and the enable, from ports)
+     - 1
+     - 1,359 / 31
+   * - partition
+     - lanes 4 to 11
+     - ``u_calibrator.u_single_lane_gate``
+     - ``phase_2``
+     - 1
+     - 2,218 / 31
+   * - partition
+     - lanes 0 to 3
+     - ``u_calibrator.u_shared_lane_gate``
+     - ``phase_2`` or ``phase_3``
+     - 2
+     - 1,202 / 31
+   * - partition
+     - codes of slots 0 to 11
+     - ``u_calibrator.u_code_gate``
+     - ``phase_3``
+     - 1
+     - 1,438 / 31
+   * - partition
+     - codes of slots 12 to 15
+     - ``u_calibrator.u_second_code_gate``
+     - ``phase_4``
+     - 1
+     - 465 / 31
+   * - partition
+     - histogram
+     - ``u_histogram.u_bin_gate``
+     - ``phase_5``
+     - 1
+     - 2,541 / 31
+   * - partition
+     - write word
+     - ``u_buffer.u_write_gate``
+     - ``phase_5``
+     - 1
+     - 2,375 / 31
+   * - partition
+     - selection mask
+     - ``u_selector.u_select_gate``
+     - ``phase_1``
+     - 1
+     - 236 / 31
+   * - partition
+     - packed cells
+     - ``u_selector.u_pack_gate``
+     - ``phase_2``
+     - 1
+     - 2,709 / 31
+   * - top
+     - pair sums (each pair)
+     - ``u_pair_*.u_hist_gate``
+     - stage 6 of the cutoff delay line
+     - 1
+     - 0 / 62
+   * - top
+     - even holds (each pair)
+     - ``u_pair_*.u_hold_gate``
+     - ``hold_load`` (stage 8)
+     - 1
+     - 5,213 / 62
+   * - top
+     - pair lists (each pair)
+     - ``u_pair_*.u_list_gate``
+     - ``strobe_accepted``
+     - 1
+     - 5,560 / 62
+   * - top
+     - window, suffix, cutoff result
+     - ``u_cutoff.u_window_gate``, ``u_suffix_gate``, ``u_result_gate``
+     - stages 7, 8 and 9
+     - 1 each
+     - 0 / 93
+   * - top
+     - header numbers, votes, cutoffs
+     - ``u_frame.u_number_gate``, ``u_vote_gate``, ``u_cutoff_gate``
+     - ``number_write``, ``vote_write``, ``cutoff_write``
+     - 1 each
+     - 0 / 93
+   * - top
+     - frame register
+     - ``u_frame.u_frame_gate``
+     - ``crossing_start``
+     - 1
+     - 3,574 / 31
+   * - top
+     - lane register
+     - ``u_frame.u_lane_gate``
+     - ``strobe_accepted``
+     - 1
+     - 3,649 / 31
+
+The areas are those of the synthesized netlists of both releases, counting
+every cell on a flop's path from its own output back to its input
+(``scripts/register_groups.py area``). In all, the partition loses
+16,740 um2 of load multiplexers and gains 308 um2 of gates, and the top loses
+18,000 um2 and gains 432 um2. The header table keeps its multiplexers,
+because each write picks one of eight entries. The link register never had
+one. It is read only at the edge after ``crossing_start``, and the top accepts
+strobes at least three edges apart, so it can stand still in the two cycles
+after a taken crossing starts.
+
+The cutoff stages load only at the edge where their crossing passes. The
+pair sums load at the first of the three edges for which a partition holds
+its histogram, and must stand until the cutoff search has read them at stage
+9. The next crossing's sums load at its stage 6, three edges later at the
+earliest, so they do.
+
+Every gate is a ``tcs_clock_gate`` and keeps to the rules of the 1.0 gates:
+
+* ``scan_mode`` opens it;
+* it is open while its level's synchronized core reset is asserted, so the
+  registers behind it see clock edges during the reset even when the reset
+  was low from power-up (the lane register, gated by the accepted strobe
+  alone, would otherwise keep its power-up value until the first frame);
+* its enable comes from registers or ports of its own level on ``core_clk``,
+  and its clock from the level's datapath gate, so it closes when the
+  datapath gate closes and the valid bits, which stay on the datapath
+  branch, are cleared before that;
+* the first crossing taken after an enable opens each gate at the same edge
+  as it loaded the group in 1.0, so the first frame is unchanged.
+
+The placer puts each gate beside its flops, since its output net reaches only
+them, and the clock tree builder starts a new branch at it. Its enable is
+checked against the gate's clock pin at the slow corner like any register
+input (clock gating setup and hold), with the clock latency up to the gate.
+For ``u_slot_gate`` and ``u_select_gate`` that path starts at the partition's
+``crossing_start`` and ``datapath_enable`` ports.
+
+Three data-side measures were weighed against the measured table. Operand
+isolation is not needed: the wide cones (calibrator, histogram, selector,
+pair sums and the cutoff search) now read registers that change once per
+crossing, so they switch once per crossing as well. The gates add one level
+to the clock tree, but the tree below each gate is rebuilt for its own
+flops, so no level is shared with the datapath branch that could be saved.
+The hold cells of the routed repair are counted in the run record, since
+they toggle with their data.
+
 Resets
 ------
 
@@ -627,10 +798,15 @@ rize-tcs is laid out as one hardened partition, placed four times in a row
 along the south edge of the top, with the top's own logic in a strip along the
 north edge. Links enter every partition from the south, and the histograms,
 packed cells and cutoff entries leave and return through its north edge. The
-outline of both levels was derived once from the frozen netlists, as shown
-below, and is a fixed setting of the layout from the RTL freeze on, so that
-chip integration can plan around it. A later netlist changes the utilization
-and not the outline.
+outline of both levels is derived from a release's netlists, as shown below,
+and is a fixed setting of the layout for that release, so that chip
+integration can plan around it. A later netlist of the same release changes
+the utilization and not the outline. Release 1.1's clock gates removed the
+load multiplexers of most pipeline registers, and the partition's floorplan
+utilization on the 1.0 outline fell to 49.8%, out of its band. The outline of
+both levels was therefore derived anew from the first gated netlist, and it
+differs from release 1.0's (765.12 x 1035.72 um for the partition and
+3175.20 x 1270.08 um for the top).
 
 Partition
 ~~~~~~~~~
@@ -638,12 +814,12 @@ Partition
 Outline
 ^^^^^^^
 
-We count every flop of the frozen netlist as its scan twin, because the scan
-stage swaps them right after the floorplan, and add the three SRAMs. At 52%
-utilization they need a core of 769,810 um2. Its height is 1.35 times its
+We count every flop of the release's netlist as its scan twin, because the
+scan stage swaps them right after the floorplan, and add the three SRAMs. At
+52% utilization they need a core of 738,062 um2. Its height is 1.35 times its
 width, which makes the top come out at 5:2 with a strip of about 200 um (see
-Top). That gives a width of 755.14 um, rounded up to 1,574 sites of 0.48 um,
-and a height of 1018.91 um, rounded up to 270 rows of 3.78 um. The die adds
+Top). That gives a width of 739.40 um, rounded up to 1,541 sites of 0.48 um,
+and a height of 998.19 um, rounded up to 265 rows of 3.78 um. The die adds
 margins of about 4.8 um, rounded up to whole sites east and west and to whole
 rows south and north.
 
@@ -653,17 +829,17 @@ rows south and north.
    * - Item
      - Value
    * - Cell area with scan flops
-     - 248,834 um2 (1,863 flops)
+     - 232,325 um2 (1,863 flops)
    * - SRAM area
      - 151,467 um2 (three macros)
    * - Core
-     - 755.52 x 1020.60 um, from (4.80, 7.56)
+     - 739.68 x 1001.70 um, from (4.80, 7.56)
    * - Margins
      - 4.80 um east and west (10 sites), 7.56 um south and north (two rows)
    * - Die
-     - 765.12 x 1035.72 um (792,450 um2)
+     - 749.28 x 1016.82 um (761,883 um2)
    * - Utilization
-     - 51.9%
+     - 51.8%
 
 The utilization is the figure that the floorplan reports for each netlist on
 this fixed core, counted in the same way. The floorplan check fails when it
@@ -703,8 +879,8 @@ depend on how the LEF is drawn.
 The channel between A and B is 50.84 um wide and holds rows for the read
 registers and hold cells of both columns. B and C stand back to back, 5.24 um
 apart, with no rows between them. Every macro keeps a 4 um halo free of rows.
-The columns run from y = 241.92 to 1026.40 um. The logic region east of the
-columns is about 500 um wide, and the band below them (234 um) holds the link
+The columns run from y = 223.02 to 1007.50 um. The logic region east of the
+columns is about 486 um wide, and the band below them (215 um) holds the link
 input and router along the whole south edge.
 
 Pins
@@ -765,15 +941,16 @@ Outline
 ^^^^^^^
 
 The top's outline is the smallest 5:2 rectangle in whole rows that holds the
-four partitions. Its height must hold the south margin, a partition and a
-strip of at least 200 um, 1262.18 um, or 334 rows (1262.52 um). Its width
-must hold the row of partitions, 4 x 765.12 + 3 x 29.76 = 3149.76 um, with
-side margins of at least 10 um, 3169.76 um in all. At 334 and 335 rows, 2.5
-times the height is still short of that, so the die is 336 rows tall. The row
-of partitions is centred on the site grid, and the strip takes the rest of the
-height. The core is the die less one row along the south and north edges
-(from y = 3.78 to 1266.30 um), because the Metal1 rails are centred on the
-rows' edges and the outer ones would otherwise stand 0.22 um outside the die.
+four partitions. Its height must hold the south margin, a partition, a strip
+of at least 200 um and the north row that the core leaves out, 26.46 +
+1016.82 + 200 + 3.78 = 1247.06 um, or 330 rows (1247.40 um). Its width must
+hold the row of partitions, 4 x 749.28 + 3 x 29.76 = 3086.40 um, with side
+margins of at least 10 um, 3106.40 um in all, and 2.5 times the height gives
+3118.50 um. The row of partitions is centred on the site grid, and the strip
+takes the rest of the height. The core is the die less one row along the
+south and north edges (from y = 3.78 to 1243.62 um), because the Metal1 rails
+are centred on the rows' edges and the outer ones would otherwise stand
+0.22 um outside the die.
 
 .. list-table::
    :header-rows: 1
@@ -781,18 +958,18 @@ rows' edges and the outer ones would otherwise stand 0.22 um outside the die.
    * - Item
      - Value
    * - Partition
-     - 765.12 x 1035.72 um
+     - 749.28 x 1016.82 um
    * - Channels
      - 29.76 um (three)
    * - South margin
      - 26.46 um (seven rows, six of them in the core, for the link port
        buffers)
    * - Side margins
-     - 12.48 um west, 12.96 um east
+     - 15.84 um west, 16.26 um east
    * - Strip
-     - 204.12 um in the core
+     - 200.34 um in the core
    * - Die
-     - 3175.20 x 1270.08 um (5:2, 4,032,758 um2)
+     - 3118.50 x 1247.40 um (5:2, 3,890,017 um2)
 
 The floorplan places the row from the size in the partition's abstract and
 stops with an error when the row with its channels and side margins is wider
@@ -808,39 +985,20 @@ never cross a partition.
 Strip
 ^^^^^
 
-The units of the top are kept in regions of the strip, found by the prefix of
-their instance names. Synthesis keeps those names on the registers only, so a
-region holds a unit's registers, and the logic between them is placed freely,
-which pulls it between the registers it joins. Each region spans the strip's
-height and is as wide as its registers need at 45% density. We also tried
-regions that took the logic in front of each unit's registers, found by
-walking back to the next registers: they spread that logic over up to 1,150 um
-of the strip, and the setup WNS after detailed placement fell from 1.27 to
--1.05 ns, so the flow keeps the registers alone.
+The units of the top are placed freely in the strip, which pulls each one
+between the partition pins and the registers it joins. Release 1.0 kept each
+unit's registers in a region of the strip, found by the prefix of their
+instance names, but the scan stage replaces every flop by a new instance,
+which left the regions empty, so 1.0 was in fact placed without them. In 1.1
+the new clock gates kept their regions through the scan stage, and the strip
+less those regions drove about 1,700 cells into the south margin, where global
+route overflowed 8,997 gcells. With the regions carried through the scan
+stage, the registers held in them overflowed 23,000 gcell edges at global
+route. The flow therefore makes no regions.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Units
-     - Cells
-     - x (um)
-   * - crossing control
-     - ``u_crossing``
-     - 40
-     - 0.00 to 21.12, at the west edge
-   * - west pair
-     - ``u_pair_west``
-     - 557
-     - 647.04 to 938.88, over the channel between 0 and 1
-   * - cutoff and frame
-     - ``u_cutoff``, ``u_frame``
-     - 979
-     - 1331.04 to 1843.68, over the channel between 1 and 2
-   * - east pair
-     - ``u_pair_east``
-     - 551
-     - 2237.28 to 2526.24, over the channel between 2 and 3
+The lane pins still follow a band of the strip above the middle channel, as
+wide as the cells of ``u_cutoff`` and ``u_frame`` need at 45% density over
+the strip's height: 987 cells, from x = 1291.20 to 1826.40 um.
 
 Pins
 ^^^^
@@ -848,8 +1006,8 @@ Pins
 Each ``link_data`` pin lies on the south edge directly below the partition pin
 it feeds, found from the placed instance, so the links come in partition order
 and, within a mirrored partition, in its mirrored bit order. The 225 lane pins
-(``lane_strobe`` first) are spread over the width of the cutoff and frame
-region on the north edge, 1.92 um apart on Metal4, so that the lane registers
+(``lane_strobe`` first) are spread over the width of that band on the north
+edge, 1.92 um apart on Metal4, so that the lane registers
 reach them upwards. Packed at 1.44 um, they drew the lane wires along the
 north edge, where a trial global route found the strip's worst congestion.
 Clocks, resets, strobe, counter reset and ring are on the west edge and the

@@ -290,54 +290,29 @@ if {$level eq "tcs_top"} {
     }
   }
 
-  # Unit regions in the strip
-  # Crossing control at the west end, each pair merge above its pair's
-  # channel, cutoff and frame above the middle channel. A region is as wide
-  # as its cells need at region_density over the strip's height.
-  set channel_middle(0) [expr {$partition_x(1) - $partition_channel / 2}]
-  set channel_middle(1) [expr {$partition_x(2) - $partition_channel / 2}]
-  set channel_middle(2) [expr {$partition_x(3) - $partition_channel / 2}]
-  set regions [list \
-    crossing_control {u_crossing} west \
-    pair_west {u_pair_west} $channel_middle(0) \
-    cutoff_frame {u_cutoff u_frame} $channel_middle(1) \
-    pair_east {u_pair_east} $channel_middle(2)]
-
-  # Synthesis keeps the unit's name on its registers only, so a region holds
-  # the unit's registers and the logic between them is placed freely. Regions
-  # that also took the logic in front of the registers (found by walking back
-  # to the next registers) spread it over the strip, and the top's setup WNS
-  # after detailed placement fell from 1.27 to -1.05 ns.
-  foreach {region_name units anchor} $regions {
-    set members {}
-    set area 0.0
-    foreach inst [[block] getInsts] {
-      foreach unit $units {
-        if {[string first "$unit." [$inst getName]] == 0} {
-          lappend members $inst
-          set master [$inst getMaster]
-          set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        }
-      }
+  # Lane pin band
+  # The lane pins spread over a band above the middle channel, as wide as the
+  # cutoff and frame units' registers need at lane_band_density over the strip's
+  # height. The units are placed freely in the strip. Regions that held each
+  # unit's registers overflowed 23,000 gcell edges at global route.
+  set channel_middle [expr {$partition_x(2) - $partition_channel / 2}]
+  set area 0.0
+  set cells 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[string first "u_cutoff." $name] == 0 || [string first "u_frame." $name] == 0} {
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr cells
     }
-    if {[llength $members] == 0} {
-      error "no cells of $units for region $region_name"
-    }
-    set width [snap_up [expr {$area / ($region_density * ($strip_top - $strip_bottom))}] $site_width]
-    if {$anchor eq "west"} {
-      set x0 0.0
-    } else {
-      set x0 [snap_down [expr {$anchor - $width / 2}] $site_width]
-    }
-    set region [odb::dbRegion_create [block] $region_name]
-    odb::dbBox_create $region [dbu $x0] [dbu $strip_bottom] [dbu [expr {$x0 + $width}]] [dbu $strip_top]
-    $region setRegionType INCLUSIVE
-    foreach inst $members {
-      $region addInst $inst
-    }
-    set region_x($region_name) [list $x0 [expr {$x0 + $width}]]
-    lappend figures "region $region_name" [format "%d cells, x %.2f to %.2f" [llength $members] $x0 [expr {$x0 + $width}]]
   }
+  if {$cells == 0} {
+    error "no cells of u_cutoff and u_frame for the lane pin band"
+  }
+  set width [snap_up [expr {$area / ($lane_band_density * ($strip_top - $strip_bottom))}] $site_width]
+  set band_x0 [snap_down [expr {$channel_middle - $width / 2}] $site_width]
+  set band_x1 [expr {$band_x0 + $width}]
+  lappend figures "lane pin band" [format "%d cells, x %.2f to %.2f" $cells $band_x0 $band_x1]
 
   # Link pins directly below the partition pins they feed
   set south_y 0.0
@@ -352,13 +327,12 @@ if {$level eq "tcs_top"} {
     }
   }
 
-  # Lane pins spread over the width of the frame unit's region, so that the
-  # lane registers reach them upwards and not along the north edge
+  # Lane pins over the band, so that the lane registers reach them upwards
+  # and not along the north edge
   set lanes [concat [bus_ports lane_strobe] [bus_ports lane_data]]
-  lassign $region_x(cutoff_frame) x0 x1
   set track_pitch [lindex $track($pin_layer_north,X) 1]
-  set step [snap_down [expr {($x1 - $x0) / [llength $lanes]}] $track_pitch]
-  set start [expr {($x0 + $x1) / 2 - $step * ([llength $lanes] - 1) / 2}]
+  set step [snap_down [expr {($band_x1 - $band_x0) / [llength $lanes]}] $track_pitch]
+  set start [expr {($band_x0 + $band_x1) / 2 - $step * ([llength $lanes] - 1) / 2}]
   place_port_row $lanes $pin_layer_north north $start $step
 
   # Clocks, resets, strobe and ring on the west edge, scan on the east, both

@@ -1,11 +1,11 @@
 # Partition layout settings
 
 # Floorplan
-# The outline is fixed from the RTL freeze on (x0 y0 x1 y1 in um). It is the
-# frozen netlist, flops as scan flops, and the three SRAMs at 52% in a core
-# 1.35 times as tall as wide, with margins of ten sites and two rows.
-set die_area {0 0 765.12 1035.72}
-set core_area {4.80 7.56 760.32 1028.16}
+# The outline is fixed for a release (x0 y0 x1 y1 in um). It is the release's
+# netlist, flops as scan flops, and the three SRAMs at 52% in a core 1.35
+# times as tall as wide, with margins of ten sites and two rows.
+set die_area {0 0 749.28 1016.82}
+set core_area {4.80 7.56 744.48 1009.26}
 set core_utilization 52.0
 set macro_halo 4.0
 set macro_channel 50.4

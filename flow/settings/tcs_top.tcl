@@ -1,20 +1,21 @@
 # Top layout settings
 
 # Floorplan
-# The outline is fixed from the RTL freeze on (x0 y0 x1 y1 in um). It is the
-# smallest 5:2 rectangle in whole rows that holds the row of four partitions
-# with its side margins, and the south margin, a partition and the strip.
-set die_area {0 0 3175.20 1270.08}
+# The outline is fixed for a release (x0 y0 x1 y1 in um). It is the smallest
+# 5:2 rectangle in whole rows that holds the row of four partitions with its
+# side margins, and the south margin, a partition, the strip and the north
+# row.
+set die_area {0 0 3118.50 1247.40}
 # The core stands one row in from the south and north edges, so that the
 # outer rows' Metal1 rails stay inside the die.
-set core_area {0 3.78 3175.20 1266.30}
+set core_area {0 3.78 3118.50 1243.62}
 set partition_channel 29.76
 set south_margin 26.46
 set strip_height 200.0
 set side_margin 10.0
 set partition_halo 2.4
 set partition_order {u_partition_0 R0 u_partition_1 MY u_partition_2 R0 u_partition_3 MY}
-set region_density 0.45
+set lane_band_density 0.45
 set pin_corner_space 20.0
 set pin_layer_south Metal2
 set pin_layer_north Metal4
