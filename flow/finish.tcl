@@ -4,14 +4,16 @@ source [file join [file dirname [info script]] common.tcl]
 
 set final_dir [stage_dir final]
 
-# Partition views, one corner a session
-# With several corners loaded, a view gets the slow corner's clock-to-output,
-# which hides hold misses at the top. The SDC has no set_driving_cell, whose
-# buffer would otherwise be counted into every arc.
+# Partition views, one mode and corner a session
+# VIEW is lef, a corner for the functional views, or shift_ and a corner for
+# the shift-mode views, each read with the SDC of its mode. With several
+# corners loaded, a view gets the slow corner's clock-to-output, which hides
+# hold misses at the top. The SDC has no set_driving_cell, whose buffer would
+# otherwise be counted into every arc.
 if {[info exists ::env(VIEW)]} {
   set view $::env(VIEW)
   set views_dir [file dirname $::env(SDC)]
-  read_libraries [expr {$view eq "lef" ? "slow" : $view}]
+  read_libraries [expr {$view eq "lef" ? "slow" : [lindex [split $view _] end]}]
   read_db $final_dir/final.odb
   if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$partition_master.lef
@@ -22,6 +24,10 @@ if {[info exists ::env(VIEW)]} {
   read_spef $final_dir/final.spef
   set ::clock_tree_built 1
   read_constraints
+  if {$::constraint_warnings > 0} {
+    puts "FAIL view $view: $::constraint_warnings warnings while reading $::env(SDC)"
+    exit 1
+  }
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${partition_master}_$view $views_dir/${partition_master}_$view.lib
   exit

@@ -1,10 +1,27 @@
-# Abstract, or the timing view of one corner, of the final top for chip integration
+# Abstract, or the timing view of one mode and corner, of the final top for chip integration
 
 source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
 set view_file $::env(VIEW_FILE)
-read_libraries [expr {$view eq "lef" ? "slow" : $view}]
+set corner [expr {$view eq "lef" ? "slow" : [lindex [split $view _] end]}]
+
+# Libraries
+# A shift-mode view (shift_ and a corner) is built on the partition's own
+# shift-mode view. The functional one bounds the resets by their functional
+# maximum delay, without removal arcs, so a top view built on it reads too
+# much recovery slack on core_rst_n.
+if {[string match shift_* $view]} {
+  read_lef $cell_dir/lef/sg13g2_tech.lef
+  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  read_lef $sram_dir/lef/$sram_master.lef
+  read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
+  read_liberty $cell_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  read_liberty $sram_dir/lib/${sram_master}_$sram_corner($corner).lib
+  read_liberty $::env(PARTITION_VIEWS)/${partition_master}_$view.lib
+} else {
+  read_libraries $corner
+}
 read_db $layout_dir/final/final.odb
 
 proc fail {message} {
@@ -33,7 +50,7 @@ if {$view eq "lef"} {
   exit
 }
 
-# Timing view, one corner a session
+# Timing view, one mode and corner a session
 # The SPEF is read ahead of the SDC, so that the reference registers of the
 # port budgets are chosen on the extracted clock tree.
 set ::clock_tree_built 1

@@ -60,24 +60,34 @@ $(LAYOUT_BUILD)/%/final/final.odb: $(LAYOUT_BUILD)/%/eco/eco.odb flow/finish.tcl
 # The top reads the placed partition through its abstract and timing view.
 $(LAYOUT_BUILD)/tcs_top/floorplan/floorplan.odb: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition_slow.lib
 
-# Views of the partition, one corner a session
+# Views of the partition, one mode and corner a session
 $(LAYOUT_VIEWS)/views.sdc: $(LAYOUT_CONSTRAINTS)/tcs_partition$(LAYOUT_SDC_SUFFIX)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-# The views are written from the final partition by the finishing script,
-# one corner a session.
+# With scan_mode high both resets reach every register of the partition, so
+# only the shift-mode views hold their recovery and removal arcs. The top's
+# shift-mode views are built on these, at slow and fast.
+$(LAYOUT_VIEWS)/views_shift.sdc: $(LAYOUT_CONSTRAINTS)/tcs_partition$(LAYOUT_SHIFT_SDC_SUFFIX)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+# The views are written from the final partition by the finishing script:
+# $(1) view, $(2) constraints
 define views_run
 LEVEL=tcs_partition LAYOUT_DIR=$(LAYOUT_BUILD)/tcs_partition SRAM_DIR=$(LAYOUT_SRAM) VIEW=$(1) \
-	SDC=$(LAYOUT_VIEWS)/views.sdc \
+	SDC=$(2) \
 	$(PNR) -no_init -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_VIEWS)/$(1).log flow/finish.tcl
 endef
 
 $(LAYOUT_VIEWS)/tcs_partition.lef: $(LAYOUT_BUILD)/tcs_partition/final/final.odb flow/finish.tcl $(LAYOUT_VIEWS)/views.sdc
-	$(call views_run,lef)
+	$(call views_run,lef,$(LAYOUT_VIEWS)/views.sdc)
 
 $(LAYOUT_VIEWS)/tcs_partition_%.lib: $(LAYOUT_BUILD)/tcs_partition/final/final.odb flow/finish.tcl $(LAYOUT_VIEWS)/views.sdc
-	$(call views_run,$*)
+	$(call views_run,$*,$(LAYOUT_VIEWS)/views.sdc)
+
+$(LAYOUT_VIEWS)/tcs_partition_shift_%.lib: $(LAYOUT_BUILD)/tcs_partition/final/final.odb flow/finish.tcl $(LAYOUT_VIEWS)/views_shift.sdc
+	$(call views_run,shift_$*,$(LAYOUT_VIEWS)/views_shift.sdc)
 
 $(LAYOUT_VIEWS)/tcs_partition.gds: $(LAYOUT_BUILD)/tcs_partition/final/final.odb
 	cp $(LAYOUT_BUILD)/tcs_partition/final/final.gds $@
@@ -145,10 +155,11 @@ route: $(call layout_stage,route,route)
 eco: $(call layout_stage,eco,eco)
 final: $(call layout_stage,final,final)
 layout_picture: $(LAYOUT_BUILD)/$(LEVEL)/picture/layout.png
-partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition.gds $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib)
+partition_views: $(LAYOUT_VIEWS)/tcs_partition.lef $(LAYOUT_VIEWS)/tcs_partition.gds $(foreach corner,slow typ fast,$(LAYOUT_VIEWS)/tcs_partition_$(corner).lib) \
+	$(foreach corner,slow fast,$(LAYOUT_VIEWS)/tcs_partition_shift_$(corner).lib)
 check_floorplan: $(LAYOUT_BUILD)/$(LEVEL)/check/floorplan.rpt
 check_floorplan_selftest: $(LAYOUT_BUILD)/$(LEVEL)/check/selftest.rpt
 
 # Every checkpoint is kept, also those that only lead to the next stage.
 layout_checkpoints = $(foreach level,tcs_partition tcs_top,$(foreach stage,floorplan/floorplan scan/scan pdn/pdn place/global place/stitch place/place cts/cts route/route eco/eco final/final,$(LAYOUT_BUILD)/$(level)/$(stage).odb))
-.SECONDARY: $(layout_checkpoints) $(LAYOUT_VIEWS)/views.sdc
+.SECONDARY: $(layout_checkpoints) $(LAYOUT_VIEWS)/views.sdc $(LAYOUT_VIEWS)/views_shift.sdc
