@@ -18,11 +18,18 @@ power_spef = $(wildcard build/$(1)/$(POWER_STAGE)/$(POWER_STAGE).spef)
 # The two window runs go side by side, so each gets half of POWER_THREADS.
 check-idle-power check-idle-power-selftest: SIM_THREADS = 2
 
-# Measurement: $(1) folder, $(2) partition netlist, $(3) top netlist
+# Measurement: $(1) folder, $(2) partition netlist, $(3) top netlist, $(4)
+# set for a spoiled netlist
 # The bench's own workload run on the netlist gives the window times and must
-# pass. Each window is then simulated again by tests/power_tb.sv, which dumps
-# only that window, and the busy run must print the same start time. The
-# verdict's exit code goes to $(1)/status.
+# pass. A netlist whose unit gates are held open loads its registers in every
+# cycle and fails the bench, so for a spoiled netlist the run need only finish
+# and print its windows. Each window is then simulated again by
+# tests/power_tb.sv, which dumps only that window, and the busy run must print
+# the same start time. The verdict's exit code goes to $(1)/status.
+define power_bench_failed
+{ tail -5 $(1)/bench.log; echo "idle-power: FAIL, the workload run on the netlist did not pass"; exit 1; }
+endef
+
 define power_run
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -30,7 +37,7 @@ define power_run
 	printf '%s\n' -DFUNCTIONAL $(POWER_MODELS) $(2) $(3) tb/tcs_model_pkg.sv tb/tcs_tb.sv > $(1)/bench.f
 	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/bench.f --top tcs_tb +test=workload > $(1)/bench.log 2>&1 \
 	  || { tail -5 $(1)/bench.log; echo "idle-power: FAIL, the workload run on the netlist ended with an error"; exit 1; }
-	grep -q "^BENCH PASS" $(1)/bench.log || { tail -5 $(1)/bench.log; echo "idle-power: FAIL, the workload run on the netlist did not pass"; exit 1; }
+	grep -q "^BENCH PASS" $(1)/bench.log || $(if $(4),echo "idle-power: the workload run on the spoiled netlists did not pass and its window times are used as printed",$(call power_bench_failed,$(1)))
 	awk '$$1 == "FIGURE" && $$2 ~ /^(idle|busy)_(start|end)_ns$$/ { sub(/_ns$$/, "", $$2); print $$2 "=" $$3 }' $(1)/bench.log > $(1)/windows.sh
 	test "$$(wc -l < $(1)/windows.sh)" -eq 4 || { echo "idle-power: FAIL, the workload run printed no window times"; exit 1; }
 
@@ -65,8 +72,8 @@ check-idle-power: $(SRAM)/MANIFEST
 	fi
 	@echo "check-idle-power: PASS"
 
-# The check must measure a netlist whose datapath clock gates are held open
-# and fail on its idle power.
+# The check must measure a netlist whose datapath-side clock gates are all
+# held open and fail on its idle power.
 POWER_CASE := tests/cases/datapath_gate_open.tcl
 POWER_SELFTEST := $(POWER)/$(POWER_STAGE)_gate_open
 check-idle-power-selftest: $(SRAM)/MANIFEST
@@ -74,7 +81,7 @@ check-idle-power-selftest: $(SRAM)/MANIFEST
 	mkdir -p $(POWER_SELFTEST)_netlists
 	tclsh $(POWER_CASE) $(call power_netlist,tcs_partition) $(POWER_SELFTEST)_netlists/tcs_partition.v
 	tclsh $(POWER_CASE) $(call power_netlist,tcs_top) $(POWER_SELFTEST)_netlists/tcs_top.v
-	$(call power_run,$(POWER_SELFTEST),$(POWER_SELFTEST)_netlists/tcs_partition.v,$(POWER_SELFTEST)_netlists/tcs_top.v)
+	$(call power_run,$(POWER_SELFTEST),$(POWER_SELFTEST)_netlists/tcs_partition.v,$(POWER_SELFTEST)_netlists/tcs_top.v,spoiled)
 	@if [ "$$(cat $(POWER_SELFTEST)/status)" = 0 ] || ! grep -q "^idle-power: FAIL, idle power is" $(POWER_SELFTEST)/power.log \
 	    || ! grep -q "^FIGURE idle_power_ratio_pct [0-9]" $(POWER_SELFTEST)/power.log; then \
 	  tail -5 $(POWER_SELFTEST)/power.log; echo "check-idle-power-selftest: FAIL, the check did not fail on $(POWER_CASE)"; exit 1; \
