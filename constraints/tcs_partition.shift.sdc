@@ -5,6 +5,7 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+set_max_transition -clock_path 0.25 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -21,6 +22,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# Transition limit of the specification on every pin and port
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

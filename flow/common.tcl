@@ -129,9 +129,12 @@ proc scene_slacks {{suffix ""}} {
 }
 
 # Hold repair in every loaded scene, returning the number of cells it added
-proc repair_hold {args} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set before [llength [[block] getInsts]]
-  repair_timing -hold -hold_margin $::hold_margin {*}$::repair_options {*}$args
+  repair_timing -hold -hold_margin $margin {*}$::repair_options
   return [expr {[llength [[block] getInsts]] - $before}]
 }
 
@@ -204,9 +207,173 @@ proc report_timing {file} {
   report_tns -max >> $file
   report_worst_slack -max >> $file
   report_worst_slack -min >> $file
+  without_case_analysis {
+    report_check_types -max_slew -max_count 10 -digits 3 {*}[slow_scenes] >> $file
+  }
   return [list setup_wns_ns [format %.3f [worst_slack -max]] \
     setup_tns_ns [format %.3f [total_negative_slack -max]] \
-    hold_wns_ns [format %.3f [worst_slack -min]]]
+    hold_wns_ns [format %.3f [worst_slack -min]] {*}[slew_figures]]
+}
+
+# Options of the slow scenes, none in a session with a single corner
+proc slow_scenes {} {
+  set names [lsearch -all -inline [lmap scene [get_scenes] {get_name $scene}] *slow]
+  if {[llength $names] == 0} {
+    return {}
+  }
+  return [list -scenes $names]
+}
+
+# Ports held by case analysis
+# Both modes hold scan_mode and scan_en constant, so the timer gives their
+# nets no slew and repair_design passes them by. Sign-off measures them all
+# the same, and found a buf_1 driving scan_mode to the partition's four clock
+# gates at 1.06 ns. Slew reports and repairs therefore run with the case
+# analysis of every input port lifted, in every mode, and it is set again
+# after them.
+proc without_case_analysis {body} {
+  set modes [expr {[info exists ::mode_scenes] ? [lsort [array names ::mode_scenes]] : {{}}}]
+  set held {}
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    foreach port [all_inputs] {
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend held $mode $port $value
+        unset_case_analysis $port
+      }
+    }
+  }
+  set code [catch {uplevel 1 $body} result]
+  foreach {mode port value} $held {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_case_analysis $value $port
+  }
+  if {[info exists ::mode_scenes]} {
+    set_mode func
+  }
+  return -code $code $result
+}
+
+# repair_design, held nets included
+proc repair_slew_and_load {args} {
+  without_case_analysis {
+    repair_design {*}$args
+  }
+}
+
+# Slew checks at the slow corner, one row a pin: name, limit, slew, slack and
+# kind. The limit is the SDC's, or a tighter one of the Liberty pin (the SRAM
+# inputs). A pin is of kind clock when a clock reaches it as a clock. A line
+# of the report that does not parse stops the stage.
+proc slew_rows {} {
+  without_case_analysis {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_count 10000000 -digits 3 {*}[slow_scenes]
+    set text [utl::redirectStringEnd]
+  }
+  set rows {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {[string match {\[INFO *} $line]} {
+      puts $line
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line \
+          -> name limit slew slack]} {
+      error "slew report: unparsed line '$line'"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports $name]
+    }
+    set kind [expr {[llength [get_property $pin clocks]] > 0 ? "clock" : "data"}]
+    lappend rows [list $name $limit $slew $slack $kind]
+  }
+  return $rows
+}
+
+# Worst transition of data and clock pins against their limits: for each kind
+# the pin with the least slack, with its slew and limit
+proc slew_figures {{suffix ""}} {
+  set violations 0
+  foreach row [slew_rows] {
+    lassign $row name limit slew slack kind
+    if {$slack < 0} {
+      incr violations
+    }
+    if {![info exists worst($kind)] || $slack < [lindex $worst($kind) 2]} {
+      set worst($kind) [list $slew $limit $slack]
+    }
+  }
+  set figures {}
+  foreach kind {data clock} {
+    if {$kind eq "clock" && ![info exists worst(clock)] && ![info exists ::clock_tree_built]} {
+      lappend figures slew_clock${suffix}_ns ideal
+      continue
+    }
+    if {![info exists worst($kind)]} {
+      error "slew report: no $kind pin has a limit"
+    }
+    lassign $worst($kind) slew limit
+    lappend figures slew_${kind}${suffix}_ns $slew slew_${kind}_limit${suffix}_ns $limit
+  }
+  lappend figures slew_violations$suffix $violations
+  return $figures
+}
+
+# Clock nets over their slew limit, less a margin in percent
+# repair_design leaves clock nets alone, and the tree builder sizes its cells
+# on placement estimates. These read a long trunk in the top's crowded Metal5
+# at about half the capacitance of the routed wire, so a buf_2 there reached
+# 0.305 ns against the limit of 0.25. The driver of each such net moves up
+# one size in its family, in up to three rounds. Drivers that cannot grow are
+# printed, and the number of swaps is returned.
+proc repair_clock_slew {margin} {
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    set stuck {}
+    foreach row [slew_rows] {
+      lassign $row name limit slew slack kind
+      if {$kind ne "clock" || $slew <= $limit * (1.0 - $margin / 100.0)} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {inst slew} $drivers {
+      set master [get_property [get_cells $inst] ref_name]
+      if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size] || $size >= 16} {
+        dict set stuck $inst "$master at $slew ns"
+        continue
+      }
+      replace_cell $inst ${family}_[expr {$size * 2}]
+      incr swaps
+    }
+    if {[dict size $stuck] == [dict size $drivers]} {
+      break
+    }
+  }
+  dict for {inst text} $stuck {
+    puts "clock slew: $inst ($text) cannot grow"
+  }
+  return $swaps
 }
 
 # Stage checks

@@ -15,7 +15,7 @@ set_repair_dont_use
 # case analysis, get their fanout repaired like any other net.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_slew_and_load
 detailed_placement
 
 # Tree
@@ -41,7 +41,7 @@ report_clock_latency -digits 3 >> [stage_dir cts]/skew.rpt
 # the SRAMs' data and address pins need up to 1 ns of hold, and a thin margin
 # here was lost after extraction. Scan shift paths run from flop to flop
 # with no logic between, so they are the likeliest to miss.
-repair_design
+repair_slew_and_load
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 set before [scene_slacks _before]
 set hold_buffers [repair_hold]

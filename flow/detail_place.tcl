@@ -6,7 +6,7 @@ open_stage place stitch
 set_repair_dont_use
 
 estimate_parasitics -placement
-repair_design
+repair_slew_and_load
 detailed_placement
 
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $eco_dir/before.spef
 read_spef $eco_dir/before.spef
 report_timing $eco_dir/before.timing
-set before [scene_slacks _before]
+set before [concat [scene_slacks _before] [slew_figures _before]]
 
 # Cells and connections as routed
 set placed {}
@@ -35,12 +35,17 @@ foreach net [[block] getNets] {
 }
 
 # Repair
-# Each repair runs only when something misses its margin, because the
-# router's hold repair also pads ends that meet it.
+# Slew and load come first, on the extracted wires, because the route and its
+# antenna diodes add load that the global route's estimate did not see. They
+# keep 15% of each limit in hand, since sign-off extracts the slow corner with
+# 12% more capacitance. Hold and setup repair run only when something misses
+# its margin, because the router's hold repair also pads ends that meet it.
 global_route -start_incremental
+repair_slew_and_load -slew_margin 15 -cap_margin 15
+set clock_swaps [repair_clock_slew 15]
 set hold_buffers 0
-if {[worst_slack -min] < $hold_margin} {
-  set hold_buffers [repair_hold]
+if {[worst_slack -min] < $eco_hold_margin} {
+  set hold_buffers [repair_hold $eco_hold_margin]
 }
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin {*}$repair_options
@@ -90,7 +95,7 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $hold_buffers hold cells, [llength $touched] nets to route again"
+puts "eco: $clock_swaps clock drivers resized, $hold_buffers hold cells, [llength $touched] nets to route again"
 global_route -end_incremental
 
 # Detailed route of the changes
@@ -102,7 +107,7 @@ set report [open $eco_dir/drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
-set figures [list router_violations $violations antenna_nets $antennas hold_buffers $hold_buffers \
+set figures [list router_violations $violations antenna_nets $antennas clock_swaps $clock_swaps hold_buffers $hold_buffers \
   rerouted_nets [llength $touched] utilization_pct [format %.1f [utilization]] {*}$before]
 if {$violations > 0 || $antennas > 0} {
   puts "FAIL eco: $violations router violations, $antennas antenna nets"

@@ -10,7 +10,7 @@ global_placement -timing_driven -density $place_density
 # Slew, load and fanout repair first, so that the timing below is not that
 # of unbuffered high-fanout nets.
 estimate_parasitics -placement
-repair_design
+repair_slew_and_load
 
 estimate_parasitics -placement
 set figures [report_timing [stage_dir place]/global.timing]

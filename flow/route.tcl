@@ -95,10 +95,14 @@ global_route -congestion_report_file $route_dir/congestion.rpt -allow_congestion
 # route is longer than the global route's estimate. Without it one buffer at
 # the top read 316 fF against its limit of 300 after extraction.
 estimate_parasitics -global_routing
-repair_design -cap_margin 20 -slew_margin 20
+repair_slew_and_load -cap_margin 20 -slew_margin 20
+set clock_swaps [repair_clock_slew 20]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 set before [scene_slacks _before]
 set hold_buffers [repair_hold]
+# Setup repair can leave a slow edge behind (an o21ai_1 at the top drove a
+# new buffer at 1.14 ns), so slew and load are repaired once more.
+repair_slew_and_load -cap_margin 20 -slew_margin 20
 detailed_placement
 file delete $route_dir/congestion.rpt
 global_route -congestion_report_file $route_dir/congestion.rpt -allow_congestion -verbose
@@ -122,7 +126,7 @@ estimate_parasitics -global_routing
 set figures [report_timing $route_dir/global.timing]
 set overflow [overflow_count $route_dir/congestion.rpt]
 set antennas [check_antennas -report_file $route_dir/global_antenna.rpt]
-lappend figures hold_buffers $hold_buffers overflow_gcells $overflow antenna_nets $antennas \
+lappend figures clock_swaps $clock_swaps hold_buffers $hold_buffers overflow_gcells $overflow antenna_nets $antennas \
   utilization_pct [format %.1f [utilization]] {*}$before {*}[scene_slacks]
 finish_stage route global $figures all
 

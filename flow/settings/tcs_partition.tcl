@@ -47,6 +47,11 @@ set cts_max_slew 0.2
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_nets {}
 set hold_margin 0.1
+# The routed ECO repairs only what misses sign-off by a small margin. The
+# flow's extraction read hold 0.013 ns worse than sign-off's in release 1.0,
+# and a repair to the full margin padded hundreds of ends that already met
+# it (359 cells in the partition and 948 at the top for release 1.1).
+set eco_hold_margin 0.03
 
 # Routing
 # Metal2 and Metal3 are held back most, because the cells' pins crowd them
