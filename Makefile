@@ -24,6 +24,7 @@ include flow/handoff.mk
 -include scripts/layout_checks.mk
 -include scripts/feed_points.mk
 -include scripts/register_groups.mk
+-include scripts/gates.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The

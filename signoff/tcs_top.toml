@@ -112,3 +112,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# Clock gate check as a second bench of the same core. It wraps the bench and
+# holds every gate on core_clk to the edges of its load condition, which the
+# ports can't show, so a mutant that only costs power in a gate or its enable
+# is caught here. One run for each bench run with enables, core resets and
+# loads.
+[[extra_bench]]
+top = "gate_activity_tb"
+files = ["tb/tcs_model_pkg.sv", "tb/tcs_tb.sv", "tests/gate_activity_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=enable", "+test=core_reset,load_idle", "+test=ring_update,load_gap"]
