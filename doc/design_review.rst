@@ -218,3 +218,92 @@ them. The other two changed the design.
      - Already handled for the count, which counts the cells sent. Settled
        for the allowance: a failed cell uses none of it.
      - ``+test=parity`` in the probe build (``make check-probes``)
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, clock gates for the register groups that load once
+per crossing, was worked through the cases below before and while it was
+built. Each row names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A new gate that leaves ``~rst_n`` out of its enable passes every bench
+       run, because its registers have an asynchronous reset. A core reset
+       that is low from power-up then leaves them at their power-up values
+       until the first load, which the lane register would show at the
+       lanes from a random start.
+     - serious
+     - Made. Every new gate is open while its level's synchronized core reset
+       is asserted, as every 1.0 gate is. The gate check requires every gate
+       to pass every edge while the core reset is asserted.
+     - ``make check-gates``, ``make check-reset-x``
+   * - A gate whose test enable is not ``scan_mode`` passes every bench run,
+       because the bench never raises ``scan_mode``, and its flops would then
+       not shift.
+     - serious
+     - Made. Every gate is a ``tcs_clock_gate`` with ``scan_mode`` on its test
+       enable. A second copy of ``tcs_top`` in the gate check raises
+       ``scan_mode`` and requires all 73 gates to pass every edge, and the
+       scan shift simulation runs through all 20 chains of the routed
+       netlists.
+     - ``make check-gates``, ``make check-scan``
+   * - A group behind a new gate must still clear its valid bits while the
+       clocks run, close one crossing after the enable falls, and load the
+       first crossing after an enable at the edge it did in 1.0.
+     - serious
+     - Made. The valid bits stay on the datapath branch, every new gate sits
+       behind its level's datapath gate, and each enable is the strobe that
+       loaded the group in 1.0. The gate check follows every gate edge by
+       edge through the enable, reset and load-without-crossing runs.
+     - ``make check-gates`` (``+test=enable``,
+       ``+test=core_reset,load_idle``, ``+test=ring_update,load_gap``),
+       the bench
+   * - A gate held open, or a register that reloads the value it holds, only
+       costs power, and the bench at the ports cannot see it. The sign-off
+       draw of the top left three such mutants alive.
+     - moderate
+     - None in the design. The gate check counts each gate's edges per taken
+       crossing and fails an enable that is high without its load. It runs
+       in the sign-off mutant and coverage checks as an extra bench.
+     - ``make check-gates-selftest`` (``tests/cases/gate_pack_open.patch``),
+       ``runs/mutants.rst``
+   * - With only the datapath gate held open, idle power no longer rises,
+       because the new gates behind it stay closed, so the idle check's
+       failing case would pass.
+     - moderate
+     - Made in the check. The failing case opens every datapath-side gate,
+       12 in the partition and 15 at the top, and fails on any other count.
+     - ``make check-idle-power-selftest``
+   * - Before the clock tree a gated net's slew caps its toggle rate, and
+       without wire parasitics the clock wires are missing, so placement and
+       clock-tree power figures can move the wrong way.
+     - moderate
+     - Made. Each step was judged on routed, extracted layouts with the
+       sign-off power check, against release 1.0 measured the same way.
+     - ``runs/power-1.1.rst``
+   * - Gating removes the load multiplexers, so the partition's floorplan
+       utilization on the 1.0 outline falls, and it fell to 49.8%, under its
+       band of 50 to 54%.
+     - serious
+     - Made. No logic was kept or added to hold it. The outline of both
+       levels was derived anew at 52% from the gated netlist (51.8%).
+     - ``make check_floorplan`` at both levels, run by ``make signoff``
+   * - The top's timing views are written in functional mode only, so chip
+       integration can't time scan shift. With ``scan_mode`` high the resets
+       reach every partition register, and those recovery and removal arcs
+       are missing from the functional partition views.
+     - moderate
+     - Made. The partition and the top write shift-mode views at slow and
+       fast, the top's on the partition's own, and the top's layout times
+       shift mode on them too. The integration check compares the top's
+       shift views with a flat timing of both routed netlists.
+     - ``make handoff-check``, failing case
+       ``tests/cases/handoff_shift_on_functional.py``
+

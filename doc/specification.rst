@@ -648,6 +648,66 @@ flops, so no level is shared with the datapath branch that could be saved.
 The hold cells of the routed repair are counted in the run record, since
 they toggle with their data.
 
+Transition limits
+-----------------
+
+Every level and mode holds data edges to 0.75 ns and the clock networks of
+``core_clk`` and ``ring_clk`` to 0.25 ns, at the slow corner. The SDC of each
+level and mode sets them with ``set_max_transition`` on the design and, with
+``-clock_path``, on both clocks. Where a Liberty pin sets a tighter limit, the
+timer takes that one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit (ns)
+     - Set by
+   * - Data pins and ports
+     - 0.75
+     - SDC, on the design
+   * - Clock network, register and SRAM clock pins included
+     - 0.25
+     - SDC, on ``core_clk`` and ``ring_clk``
+   * - SRAM inputs (address, control, mask, data, clock)
+     - 0.5952 (0.476 typical, 0.38 fast)
+     - SRAM Liberty
+   * - Any other cell input or output
+     - 2.5074
+     - cell Liberty
+
+The cell library gives no design limit of its own. Its
+``default_max_transition`` and the ``max_transition`` of 199 cell inputs are
+both 2.5074 ns, which is simply the last input transition of its delay tables
+(0.0186, 0.0966, 0.174, 0.3294, 0.6408, 1.263 and 2.5074 ns). Its setup and
+hold tables have only four points (0.0186, 0.516, 1.263 and 2.507 ns). After
+an edge near the end of the tables, the next gate is about four times slower
+than after a sharp one. Release 1.0 had edges of 1.03 ns (an ``o21ai_1`` in the cutoff
+search), 1.54 ns (a ``nor3_1`` on a path across a partition edge) and, before
+the top's last repair, 2.13 ns (a ``nor4_1``) on its worst paths.
+
+We take the data limit as about a tenth of the 7.299 ns core period. An edge of
+0.75 ns still costs time, but the cost stays bounded. A ``nand2_1`` driving
+39 fF at the slow corner takes 0.24 ns after a 0.1 ns input edge, 0.50 ns
+after 0.64 ns and 0.69 ns after 1.26 ns, and the setup time of an
+``sdfrbpq_1`` grows from 0.39 ns at a 0.52 ns data edge to 0.51 ns at
+1.26 ns (with a 0.52 ns clock edge). The SRAM inputs keep their own, tighter
+limit of 0.5952 ns, which is the end of the SRAM's tables.
+
+The clock limit is a third of the data limit. Sign-off holds register clock
+pins to 150 ps at the typical corner. On the trees of release 1.0 a clock edge
+at the slow corner is 1.5 times as slow as at typical (0.176 against 0.118 ns
+at the top's slowest register clock pin), so 150 ps at typical comes to about
+0.225 ns at slow. The tree builder aims at 0.2 ns at register clock pins.
+The 0.25 ns limit then leaves room for routing and also bounds the tree's
+inner nets, which no other limit covers. The SRAM clock pin's own limit of
+0.5952 ns lies far above.
+
+``ring_clk`` gets the same limits. Its 50 ns period would allow slower edges,
+but its registers are the same cells, and the ring's held copies are read on
+``core_clk`` within one core period. The scan shift mode keeps the functional
+limits because the layout is the same.
+
 Resets
 ------
 
@@ -1135,6 +1195,28 @@ repeaters.
 The hold misses in the partition are the write data
 into the SRAMs' ``A_DIN`` pins, which need about 1 ns of hold. They are left
 for hold repair behind the clock tree.
+
+The flow repairs slew and load to these limits at every stage. Placement
+and the clock tree stage repair to the limits themselves, and the repair on
+global routes keeps 20% of each limit in hand. The ECO stage repairs slew
+and load once more on the extracted route with 15% in hand, because sign-off
+extracts the slow corner with 12% more capacitance than the flow does.
+
+Two kinds of net need more than the plain repair. The tree builder sizes
+the clock trunks on placement estimates, and some long trunks in the top's
+crowded Metal5 extract at nearly twice that capacitance. After the global
+route and again in the ECO stage, the driver of each clock net over its
+limit, less the margin, therefore moves up one size. The nets of
+``scan_mode`` and ``scan_en`` are held constant by case analysis in both
+modes, so the timer gives them no slew, but sign-off measures them. Their
+case analysis is lifted for every repair of slew and load and for the slew
+report.
+
+Each stage report gives the worst data and the worst clock transition at the
+slow corner, each with its limit (``slew_data_ns``, ``slew_data_limit_ns``,
+``slew_clock_ns``, ``slew_clock_limit_ns``), and the number of pins over
+their limits (``slew_violations``). Before the clock tree is built,
+``slew_clock_ns`` reads ``ideal``.
 
 The wire estimates use the per-unit resistance and capacitance of the OpenROAD
 flow scripts' IHP SG13G2 platform, which were fitted to extracted layouts. All

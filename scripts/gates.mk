@@ -1,6 +1,7 @@
 # Clock gate activity on the RTL of tcs_top, against the crossing phases
 
 .PHONY: check-gates check-gates-selftest
+own-checks: check-gates check-gates-selftest
 
 GATE_CHECKS := build/gates
 GATE_TIMEOUT := 300
