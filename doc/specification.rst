@@ -1081,7 +1081,7 @@ TopMetal2 straps, 10 um wide with VDD and VSS each every 50.4 um, run across
 the whole die and over the partitions, where TopVia2 joins them to the
 partitions' TopMetal1 straps. They end on the west and east die edges, where
 chip integration feeds the block, and the top's IR analysis takes its sources
-there. Metal1 rails in the south margin and the strip reach TopMetal2 through
+near their ends (see Checks). Metal1 rails in the south margin and the strip reach TopMetal2 through
 TopMetal1 straps, 4 um wide every 50.4 um. One VDD and VSS pair of TopMetal1
 straps also runs down the middle of each channel. Without them the strip's grid
 and the south margin's grid were cut off from the straps over the partitions,
@@ -1244,7 +1244,17 @@ flops (``tests/cases/floorplan_grown.tcl``) and settings from
 ``tests/cases/floorplan_bad_settings.tcl``, and fails unless the check reports
 each spoiled item. With ``LEVEL=tcs_top`` it runs the check on the placed top
 with an outline one row taller in its settings
-(``tests/cases/floorplan_bad_top_settings.tcl``).
+(``tests/cases/floorplan_bad_top_settings.tcl``). ``make signoff`` runs the
+check and its failing cases at both levels on the final build, before the
+sign-off runs.
+
+The top's IR analysis takes its sources on the centre line of every
+TopMetal2 strap, 1 um in from each end. ``make feed-points`` writes them into
+``signoff/tcs_top.feed_points.toml`` from the final layout
+(``scripts/feed_points.tcl``), and ``make signoff`` regenerates them and fails
+when the committed file differs. ``make check-feed-points-selftest`` runs
+that comparison on the points of release 1.0
+(``tests/cases/feed_points_stale.toml``) and fails unless it fails there.
 
 .. list-table::
    :header-rows: 1
@@ -1281,6 +1291,43 @@ with an outline one row taller in its settings
        ``ring_clk``, every flop in a chain, no inversion, no chain ending on a
        synchronizer's first stage
      - chains 16 to 18 and 19, likewise
+
+*Clock gate activity.* ``tests/gate_activity_tb.sv`` wraps the bench
+(``tcs_tb``) and binds a monitor into the kit's gate cell inside every
+``tcs_clock_gate``, so it finds all 73 gates of ``tcs_top`` both in the RTL and
+in a flattened core. It rebuilds crossing control, the reset synchronizers and
+the held enable from the bench's ports and ring image, and never reads a
+signal inside the core. At every core edge each of the 68 gates on
+``core_clk`` must pass exactly the edges of its load condition: the datapath
+gates while the enable or the crossing after it lasts, the held copies of the
+ring at the load edges (the top one edge after a load with a crossing and at
+the edge of a load without one, a partition
+one edge after a load without a crossing and three after one with a
+crossing), and every other gate at its phase or stage of each taken crossing,
+never while its level's datapath gate is closed. Each gate must also be open
+at every edge of the core reset and, on a second copy of ``tcs_top`` in the
+same file, under ``scan_mode``. The two shift gates on ``ring_clk`` are
+checked for reset and ``scan_mode`` only.
+
+In the workload run the check finds the idle and busy windows from the
+bench's own steps, at the times that its FIGURE lines print (the idle
+stretch is the 300 cycles after start-up, the busy one runs from the first
+random cells to 20 cycles after the strobes stop). In the idle window no gate
+may pass an edge; in the busy window every gate behind a datapath gate must
+pass exactly one edge per taken crossing at each of its load offsets. After
+each enable, the first crossing must reach each new gate at its own edges. A
+failure prints ``BENCH FAIL gate-activity`` and ends the run with ``$fatal``.
+
+``make check-gates`` runs it with ``+test=workload``, ``+test=enable``,
+``+test=core_reset,load_idle`` and ``+test=ring_update,load_gap`` and also
+requires the windows to equal the FIGURE lines of the same run. ``make
+check-gates-selftest`` must see it fail, naming exactly the spoiled gates, on
+a pack gate held open (``tests/cases/gate_pack_open.patch``), a window gate
+that never opens (``tests/cases/gate_window_closed.patch``) and partitions
+that copy the ring twice after a load without a crossing
+(``tests/cases/gate_held_load_twice.patch``). The sign-off configurations of
+both levels run the same four runs as an extra bench, so the check counts
+towards the mutant and coverage bars; at a release only the bench binds.
 
 Three more checks read the final layouts (``make layout-checks``), each with a
 selftest that must fail on a case in ``tests/cases``.
