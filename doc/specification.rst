@@ -1006,7 +1006,8 @@ of at least 200 um and the north row that the core leaves out, 26.46 +
 1016.82 + 200 + 3.78 = 1247.06 um, or 330 rows (1247.40 um). Its width must
 hold the row of partitions, 4 x 749.28 + 3 x 29.76 = 3086.40 um, with side
 margins of at least 10 um, 3106.40 um in all, and 2.5 times the height gives
-3118.50 um. The row of partitions is centred on the site grid, and the strip
+3118.50 um, rounded up to 6,497 sites of 0.48 um (3118.56 um), so that the
+rows and the narrow supply straps reach the east edge. The row of partitions is centred on the site grid, and the strip
 takes the rest of the height. The core is the die less one row along the
 south and north edges (from y = 3.78 to 1243.62 um), because the Metal1 rails
 are centred on the rows' edges and the outer ones would otherwise stand
@@ -1029,7 +1030,7 @@ are centred on the rows' edges and the outer ones would otherwise stand
    * - Strip
      - 200.34 um in the core
    * - Die
-     - 3118.50 x 1247.40 um (5:2, 3,890,017 um2)
+     - 3118.56 x 1247.40 um (5:2, 3,890,092 um2)
 
 The floorplan places the row from the size in the partition's abstract and
 stops with an error when the row with its channels and side margins is wider

@@ -278,6 +278,24 @@ if {$level eq "tcs_top"} {
   # margins hold no cells, so their rails would need straps of their own.
   cut_rows -halo_width_x $partition_channel -halo_width_y $partition_halo
 
+  # Pin escapes
+  # Cells stay thin above each partition's bus pins, so that the wires from
+  # the pin row reach the strip without detours.
+  foreach {name orient} $partition_order {
+    set box [[[block] findInst $name] getBBox]
+    set half [expr {([$box xMax] - [$box xMin]) / 2}]
+    if {$orient eq "R0"} {
+      set x0 [expr {[$box xMin] + $half}]
+      set x1 [$box xMax]
+    } else {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + $half}]
+    }
+    set y0 [$box yMax]
+    set blockage [odb::dbBlockage_create [block] $x0 $y0 $x1 [expr {$y0 + [dbu $pin_escape_height]}]]
+    $blockage setMaxDensity $pin_escape_density
+  }
+
   # Top signals stay off the partitions on every routing layer, up to the
   # edge pins.
   foreach inst [macros] {

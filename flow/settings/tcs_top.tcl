@@ -4,16 +4,21 @@
 # The outline is fixed for a release (x0 y0 x1 y1 in um). It is the smallest
 # 5:2 rectangle in whole rows that holds the row of four partitions with its
 # side margins, and the south margin, a partition, the strip and the north
-# row.
-set die_area {0 0 3118.50 1247.40}
+# row, with its width rounded up to whole sites.
+set die_area {0 0 3118.56 1247.40}
 # The core stands one row in from the south and north edges, so that the
 # outer rows' Metal1 rails stay inside the die.
-set core_area {0 3.78 3118.50 1243.62}
+set core_area {0 3.78 3118.56 1243.62}
 set partition_channel 29.76
 set south_margin 26.46
 set strip_height 200.0
 set side_margin 10.0
 set partition_halo 2.4
+# Three rows above each partition's bus pins hold cells at 30% at most. At
+# full density the router detoured nets from the pin rows by up to 1 mm, and
+# three slew repairs on the routed top still left four edges over 0.75 ns.
+set pin_escape_height 11.34
+set pin_escape_density 30
 set partition_order {u_partition_0 R0 u_partition_1 MY u_partition_2 R0 u_partition_3 MY}
 set lane_band_density 0.45
 set pin_corner_space 20.0
