@@ -1041,7 +1041,10 @@ axis (MY). Rows are kept only in the south margin and the strip: the channels
 and side margins hold no cells, which would otherwise need supply straps of
 their own. Routing obstructions on Metal1 to TopMetal1 cover every partition
 (1 um inside its edge, so that its pins stay reachable), so the top's signals
-never cross a partition.
+never cross a partition. The three rows of the strip above each partition's
+bus pins take cells at 30% density at most. At full density the router
+detoured nets from the pin rows by up to 1 mm, and repeated slew repair on
+the routed top still left four edges over the limit.
 
 Strip
 ^^^^^
@@ -1197,11 +1200,26 @@ The hold misses in the partition are the write data
 into the SRAMs' ``A_DIN`` pins, which need about 1 ns of hold. They are left
 for hold repair behind the clock tree.
 
+Detailed placement first moves every clock gate to the middle of the flops
+and gates that it clocks. The placer does not weigh the gated clock nets, so
+it left each gate where its enable pulled it, up to 430 um from its branch,
+which the gate then drove at 0.32 ns.
+
 The flow repairs slew and load to these limits at every stage. Placement
 and the clock tree stage repair to the limits themselves, and the repair on
 global routes keeps 20% of each limit in hand. The ECO stage repairs slew
 and load once more on the extracted route with 15% in hand, because sign-off
 extracts the slow corner with 12% more capacitance than the flow does.
+Hold is repaired to a margin of 0.1 ns behind the clock tree and on the
+global routes. The ECO stage on the extracted route repairs only ends under
+0.03 ns, because the flow's extraction read hold 0.013 ns worse than
+sign-off's in release 1.0, and a repair to the full margin there padded
+hundreds of ends that already met it (359 cells in the partition and 948 at
+the top on the first gated layouts). The hold cells of the ECO and their
+wires can leave slow edges behind, so
+slew and load are repaired again after the hold and setup repair, and up to
+two more rounds on the new extraction keep 30% and 45% in hand while any
+edge is still over its limit.
 
 Two kinds of net need more than the plain repair. The tree builder sizes
 the clock trunks on placement estimates, and some long trunks in the top's
