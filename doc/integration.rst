@@ -6,7 +6,21 @@ holds four placed instances of the hardened partition ``tcs_partition`` and
 the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
-Measured figures come from the release run of commit ec5699f, release 1.0.
+Figures measured in sign-off come from the release run of release 1.1, on
+commit 05ea3d2.
+
+The outline differs from release 1.0's. Release 1.1 gives the pipeline
+register groups that load once per crossing their own clock gates, which
+removed their load multiplexers, and the outline of both levels was derived
+anew from the gated netlist (the Specification, under Floorplan). The
+partition is now 749.28 x 1016.82 um (765.12 x 1035.72 um in 1.0) and the
+block 3118.56 x 1247.40 um (3175.20 x 1270.08 um), so the partition
+placement, every pin position and the supply straps below have moved.
+``VDD`` has one TopMetal2 strap less. The sign-off feed points are
+written from the TopMetal2 straps of the final layout, the hand-off set adds
+shift-mode timing views at the slow and fast corners, and every SDC limits
+transitions to 0.75 ns on data and 0.25 ns on the clocks. The port list, the
+port budgets and the clocks are those of release 1.0.
 
 Views
 -----
@@ -18,7 +32,9 @@ the views below in ``build/handoff`` from the final layouts and the sign-off
 runs' parasitics, together with a manifest that gives the checksum of every
 file, the commit and the runs. ``make handoff-check`` then loads the views as
 a chip would (the abstract and one corner's timing view under a wrapper, with
-the hand-off SDC) and compares every port's slack with the routed top's.
+the hand-off SDC of the mode). It compares every port's slack in the
+functional views with the routed top's, and in the shift-mode views with a
+flat timing of both routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +48,11 @@ the hand-off SDC) and compares every port's slack with the routed top's.
        to TopMetal1 over the whole block, and the TopMetal2 straps as the
        ``VDD`` and ``VSS`` pins
    * - Liberty
-     - timing views of ``tcs_top`` at the slow (1.08 V, 125 C), typical
-       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
-       session with that corner alone
+     - timing views of ``tcs_top`` in functional mode at the slow (1.08 V,
+       125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, and
+       in shift mode at the slow and fast corners
+       (``tcs_top_shift_slow.lib``, ``tcs_top_shift_fast.lib``), each written
+       in a session with that mode and corner alone
    * - Netlist
      - the routed netlists of both levels, the top holding the partitions
        as instances
@@ -48,7 +66,8 @@ the hand-off SDC) and compares every port's slack with the routed top's.
        register, taken at the slow corner for ``-max`` and at the fast corner
        for ``-min``
    * - Manifest
-     - file names and checksums, the commit and the sign-off runs
+     - file names and checksums, the commit, the sign-off runs and the
+       inputs of each timing view
 
 For flat timing of the block inside the chip, read the top's netlist and
 SPEF and put the partition's netlist and SPEF into all four instances. This
@@ -56,16 +75,56 @@ is how our own flat timing check runs. The Liberty views stand in where the
 chip is timed on abstracts. The SRAM's fast Liberty in the kit is given at
 -55 C, and the views take it as it is.
 
-The views have limits that the integration check shows. They are written
-from the functional constraints, so shift mode at the chip must be timed on
-the netlists. ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are bounded
-inside the block by a maximum delay that leaves out clock latency, which a
-Liberty arc cannot express, so the views read 0.9 to 2.2 ns more slack on
-them than the routed top; take the routed top's figures for these three. An
+The views have limits that the integration check shows. Shift mode has views
+of its own, written from the shift constraints with ``scan_mode`` and
+``scan_en`` high and both clocks at 40 ns. They are built on the partition's
+own shift-mode views (``make partition_views`` writes them beside the
+functional ones), because with ``scan_mode`` high both resets reach every
+register directly and are timed like data inputs. The functional partition
+views bound the resets by their functional maximum delay and have no removal
+arcs. A top view built on them reads 2.90 ns too much recovery slack on
+``core_rst_n``, and the integration check fails on such a view.
+
+In functional mode ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are
+bounded inside the block by a maximum delay that leaves out clock latency,
+which a Liberty arc cannot express, so the views read 0.78 to 2.42 ns more slack on them
+than the routed top. Take the routed top's figures for these three. An
 output's delay in the stand-alone SDC loses the common clock path credit
 that the block's own reference register gets, so the views read up to
-0.33 ns less setup slack on outputs than the routed top, which errs on the
-safe side.
+0.23 ns less setup slack on outputs
+than the routed top, which errs on the safe side.
+
+The shift-mode views are compared with the flat design, both under the
+stand-alone shift SDC: the routed netlists of both levels with the hand-off
+SPEF of the corner, the partition in all four instances. No timing view of
+either level is read there. A view slack may lie at most 0.25 ns (setup,
+slow) or 0.05 ns (hold, fast) above or below the flat one, the uncertainty
+that the SDC keeps on every port path. The release run of 1.1 compared them
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift mode
+     - Views
+     - Flat design
+     - Largest difference (views less flat)
+   * - Setup at slow, worst port
+     - 17.984 ns (``ring_out``)
+     - 17.985 ns
+     - +0.098 ns (``core_rst_n``), -0.039 ns (``scan_in``)
+   * - Hold at fast, worst port
+     - 0.005 ns (``lane_data``)
+     - 0.005 ns
+     - +0.038 ns (``scan_out``), -0.025 ns (``scan_in``)
+   * - ``core_rst_n``, recovery at slow and removal at fast
+     - 20.692 and 0.294 ns
+     - 20.594 and 0.292 ns
+     - +0.098 and +0.001 ns
+
+``ring_update`` is bound in shift mode only by the 40 ns maximum delay to the
+core clock, without clock latency, so the views read 2.42 ns more setup slack on it than the flat design (27.25 ns). Take the flat figure there. The shift-mode views have no typical
+corner.
 
 Outline and pins
 ----------------
@@ -79,18 +138,22 @@ south edge and the top's logic in a strip along the north edge.
    * - Item
      - Value
    * - Die
-     - 3175.20 x 1270.08 um
+     - 3118.56 x 1247.40 um
    * - Partitions
-     - 765.12 x 1035.72 um each, at y = 26.46 um
+     - 749.28 x 1016.82 um each, at y = 26.46 um
    * - Partition x, orientation (from the west)
-     - 12.48 R0, 807.36 MY, 1602.24 R0, 2397.12 MY
+     - 15.84 R0, 794.88 MY, 1573.92 R0, 2352.96 MY
    * - Channels between partitions
      - 29.76 um
+   * - Side margins
+     - 15.84 um west, 16.32 um east
    * - Strip above the partitions
-     - 204.12 um of rows, up to one row below the north edge
+     - 200.34 um, from the partitions' north edge at y = 1043.28 um up to
+       one row below the north edge, with rows from y = 1047.06 um
    * - Core
-     - the die less one row along the south and north edges, so that no
-       rail stands outside the outline
+     - the die less one row along the south and north edges (y = 3.78 to
+       1243.62 um), so that no rail stands outside the outline. The rows
+       hold 6,497 sites, from the west to the east edge
 
 Every signal pin is 0.20 by 0.72 um and sits on the die edge.
 
@@ -105,25 +168,25 @@ Every signal pin is 0.20 by 0.72 um and sits on the die edge.
      - south
      - Metal2
      - each pin directly below the partition pin that it feeds, so the links
-       come in partition order from the west (x = 35.52 to 3139.20 um).
+       come in partition order from the west (x = 38.40 to 3079.68 um).
        Partitions 1 and 3 are mirrored, so within them the bit order runs
        from east to west
    * - ``lane_strobe``, ``lane_data`` (225)
      - north
      - Metal4
-     - ``lane_strobe`` at x = 1372.32 um, then ``lane_data[0]`` to
-       ``[223]`` eastwards every 1.92 um, up to 1802.40 um
+     - ``lane_strobe`` at x = 1344.00 um, then ``lane_data[0]`` to
+       ``[223]`` eastwards every 1.92 um, up to 1774.08 um
    * - ``core_clk``, ``core_rst_n``, ``crossing_strobe``,
        ``counter_reset``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
        ``ring_shift``, ``ring_update``, ``ring_out``
      - west
      - Metal3
-     - in this order from y = 1249.92 um downwards, about 4 um apart, down
-       to 1214.22 um
+     - in this order from y = 1227.24 um downwards, about 4 um apart, down
+       to 1191.54 um
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - east
      - Metal3
-     - in this order, bit 0 first, from y = 1249.92 um down to 1086.12 um
+     - in this order, bit 0 first, from y = 1227.24 um down to 1063.44 um
 
 Both levels route their signals on Metal2 to TopMetal1, and Metal1 carries
 the cells' rails. TopMetal2 carries only the supply straps. The chip's own
@@ -135,9 +198,10 @@ Supplies
 The block has one supply, ``VDD`` and ``VSS``. The SRAM array supply
 (``VDDARRAY!``) is tied to ``VDD`` inside the partitions. TopMetal2 straps
 run across the whole die, ``VDD`` and ``VSS`` each every 50.4 um, and reach
-the partitions' TopMetal1 straps through TopVia2. Chip integration feeds
-every strap at both ends, on the west and east die edges. The two southmost
-straps are 2.5 um wide and the rest 10 um.
+the partitions' TopMetal1 straps through TopVia2. The two southmost straps
+are 2.5 um wide and the rest 10 um. All of them run from the west to the east
+die edge (x = 0 to 3118.56 um), and chip integration feeds every strap at
+both ends.
 
 .. list-table::
    :header-rows: 1
@@ -147,25 +211,29 @@ straps are 2.5 um wide and the rest 10 um.
      - Strap centres (y)
      - Feed points (x)
    * - ``VDD``
-     - 26
-     - 6.0 um (2.5 um wide), then 54.18 to 1263.78 um every 50.4 um
-     - 1.0 and 3174.2 um
+     - 25
+     - 6.0 um (2.5 um wide), then 54.18 to 1213.38 um every 50.4 um
+     - 1.0 and 3117.56 um
    * - ``VSS``
      - 26
      - 14.0 um (2.5 um wide), then 28.98 to 1238.58 um every 50.4 um
-     - 1.0 and 3174.2 um
+     - 1.0 and 3117.56 um
 
-The sign-off configuration gives its feed points at y = 6.0 um and then
-every 50.4 um from 50.4 um for ``VDD``, and every 50.4 um from 25.2 um for
-``VSS``. They were set before the core moved one row up, so they now lie
-3.78 um below the centre of each 10 um strap, still on it, and the narrow
-``VSS`` strap at 14.0 um has no feed point of its own in the analysis. It
-is fed through the grid, and the chip should feed it like the others.
+The sign-off configuration feeds every strap at two points on its centre
+line, 1 um in from its west and east ends, where the chip's TopMetal2 should
+land.
+``make feed-points`` writes the points into
+``signoff/tcs_top.feed_points.toml`` from the TopMetal2 straps of the final
+layout, 50 points for ``VDD`` and 52 for ``VSS``, the two narrow straps at
+6.0 and 14.0 um included. ``make signoff`` runs ``make check-feed-points``,
+which fails when the file no longer matches the layout. For example, the
+``VSS`` strap centred at 28.98 um is fed at (1.0, 28.98) and
+(3117.56, 28.98) um.
 
 The sign-off IR analysis takes its sources at these points, and not along
 the whole strap that the pin covers. Feed the block on TopMetal2 only. The
-routed DEF also counts the Metal1 rail ends at the west and east edges as
-parts of the supply pins, but they are not feed points.
+routed DEF also counts Metal1 rail ends at the die edges as parts of the
+supply pins, but they are not feed points.
 
 The drops of the two levels add, so the 3% static limit per rail is divided
 between them. The top's drop is measured from the feed points above and the
@@ -182,25 +250,30 @@ the feed points comes on top.
      - Power
    * - ``tcs_top``, from the strap ends to the partition straps and the strip
      - 1.0%
-     - 0.312%
-     - 0.306%
-     - 110.80 mW, the block at full load
+     - 0.192%
+     - 0.184%
+     - 79.37 mW
    * - ``tcs_partition``, from its TopMetal1 straps to the cells and SRAMs
      - 2.0%
-     - 0.082%
-     - 0.153%
-     - 21.96 mW a partition
+     - 0.044%
+     - 0.063%
+     - 16.67 mW
 
-The figures come from the release run of ec5699f at the typical corner, over
-the workload's full-load stretch, and ``runs/ir.rst`` gives the worst points.
-Added up, the levels drop at most 0.39% on VDD and 0.46% on VSS.
+The figures come from the release run of 1.1 at the typical corner, over the
+workload's full-load stretch, and ``runs/ir.rst`` gives the worst points.
+Added up, the levels drop at most 0.236% on VDD and 0.247% on VSS. The sign-off limits of release 1.1
+hold full-load power to 18.9 mW a partition and 94.0 mW for the block, SRAMs
+included, which is a fifth of release 1.0's standard-cell power below its
+21.96 and 110.80 mW.
 
-A flat DRC of the block, or of the chip, with the kit's deck reports 12,288
-``metal1_pin_Offgrid`` markers inside the 12 SRAMs. They come from one Metal1
-pin shape of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, which lies 1 nm off
-the 5 nm grid and is placed 256 times in each macro. The GDS of the macro is
-the kit's own, unchanged. The block's sign-off reads the SRAMs as black boxes
-and is clean.
+A flat DRC of release 1.0's block with the kit's deck reported 12,288
+``metal1_pin_Offgrid`` markers inside the 12 SRAMs, and a flat DRC of the
+chip will report them too. They come from one Metal1 pin shape of the kit's
+SRAM cell ``RM_IHPSG13_1P_BLDRV``, which lies 1 nm off the 5 nm grid and is
+placed 256 times in each macro. The GDS of the macro is the kit's own,
+unchanged. Release 1.1 holds the same 12 macros, and no flat DRC of its block
+has been run. The block's sign-off reads the SRAMs as black boxes
+(0 markers at both levels in the release run).
 
 Clocks
 ------
@@ -222,10 +295,9 @@ Clocks
      - asynchronous to ``core_clk``
 
 Each clock has its own tree in every partition and in the top. Over the flat
-top at the slow corner, ``core_clk`` reaches its registers 2.02 to 2.36 ns
-after the port. Every port budget counts from the tree's arrival at a
-register near its mean, and the hand-off SDC writes that arrival into each
-delay as a number.
+top at the slow corner, ``core_clk`` reaches its registers 2.33 to 2.80 ns after the port. Every port budget counts
+from the tree's arrival at a register near its mean, and the hand-off SDC
+writes that arrival into each delay as a number.
 
 ``crossing_strobe`` is high in the first cycle of every 25 ns crossing, so
 crossings last three or four core cycles. A strobe that comes fewer than
@@ -266,6 +338,11 @@ Port timing
      - 10 ns of the 40 ns shift period
 
 Ports are characterized with an ``sg13g2_buf_4`` driver and a 20 fF load.
+Every SDC, the stand-alone ones included, limits transitions at the slow
+corner to 0.75 ns on data pins and ports and to 0.25 ns on the clock
+networks of ``core_clk`` and ``ring_clk`` (the Specification, under
+Transition limits). The chip's edges at the input ports count against these
+limits.
 
 Resets
 ------
@@ -321,10 +398,17 @@ one ring update, and the links carry idle words while both clocks keep
 running. The lanes carry zeros with ``lane_strobe`` low from the first lane
 load after the update is taken, and the datapath clock gates close one
 crossing later. The limit is 15% of full-load power for the standard cells,
-clock trees included. Our own check measured 4.39% on the final netlists with
-extracted parasitics, with all-zero link words in the idle window. An update
-that sets the enable again starts the datapath, and the first frame leaves
-nine crossings after the first crossing taken.
+clock trees included. Our own check measured 3.43% on the final netlists with extracted parasitics, with all-zero
+link words in the idle window. An update that sets the enable again starts
+the datapath, and the first frame leaves nine crossings after the first
+crossing taken.
+
+Behind the datapath gate, every pipeline register group that loads once per
+crossing has its own clock gate in release 1.1, which opens only for the
+edge at which the group loads (the Specification, under Register group
+gates). These gates close with the datapath gate, open while the core reset
+is asserted and open with ``scan_mode``. They change nothing at the ports,
+and the first frame after an enable is the same as in release 1.0.
 
 Scan
 ----
@@ -347,7 +431,8 @@ shift simulation uses this sequence:
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Partition ``p``
 holds chains ``4p`` to ``4p+3``, and the top's own flops form chains 16 to
 19. The lengths below come from the stitch reports of the placed partition
-and top in the release run of commit ec5699f, 9,598 flops in all.
+and top of the 1.1 layout at commit 7c377de, 9,598 flops in all, as in
+release 1.0.
 
 .. list-table::
    :header-rows: 1

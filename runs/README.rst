@@ -1,9 +1,10 @@
 Runs
 ====
 
-The RTL is frozen from commit 1633092. The one change since, at 589e213,
-came from the second review's failing cases and is recorded under Review
-cases. One line per run that decided something. Timing is at the slow corner
+The RTL was frozen at commit 1633092. The change at 589e213 came from the
+second review's failing cases and is recorded under Review cases, and the
+clock gates of release 1.1 at fe08c5f from the power goal of 1.1, recorded
+under Register groups and Power 1.1. One line per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) in functional mode, with the SDC's uncertainty and 5% derates,
 ideal clocks and placement parasitics until a clock tree exists. Hold before
 the clock tree is for information only. Areas are standard-cell area without
@@ -232,6 +233,26 @@ the macros.
      - 0
      - 0
      - 293,418
+   * - `Release 1.1 <release-1.1.rst>`_
+     - 05ea3d2
+     - partition
+     - sign-off run, SIGNOFF PASS
+     - +0.939
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 269,887
+   * - `Release 1.1 <release-1.1.rst>`_
+     - 05ea3d2
+     - top
+     - sign-off run, SIGNOFF PASS
+     - +1.465
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 299,940
 
 Other records:
 
@@ -250,3 +271,10 @@ Other records:
   the records of release 1.0.
 * `SRAM release <sram-release.rst>`_: what the release script derives and
   the failed link of a withdrawn macro.
+* `Register groups <power-groups.rst>`_: loads per crossing and power of
+  every register group in release 1.0, the reason for the clock gates of 1.1.
+* `Power 1.1 <power-1.1.rst>`_: each step of the power work of release 1.1,
+  measured on routed layouts, and the register groups of 1.1.
+* `Release 1.1 <release-1.1.rst>`_: the release run of 1.1, its verdicts and
+  every figure per level. The timing and IR drop records have a section on
+  1.1.

@@ -56,3 +56,66 @@ Both runs state the same window in their power notes ("activity is counted
 from 51479 to 73644 ns of the run's 73644.3"). Until release 1.0 the power
 was the average over the whole workload run, of which about two thirds load
 the ring and idle; the record of the closure runs gives the figures before.
+
+Feed points from the layout
+---------------------------
+
+The top's feed points were typed in before its core moved one row up. They
+lay 3.78 um below the centre of every 10 um strap, and the 2.5 um ``VSS``
+strap at y = 14.0 um had none. They are now written from the final layout's
+TopMetal2 straps by ``make feed-points``. The top's IR check alone
+(``signoff run signoff/tcs_top.toml --only ir``) on the release 1.0 build
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points
+     - VDD points
+     - VSS points
+     - VDD drop
+     - VSS drop
+   * - typed in, release 1.0 run
+     - 52
+     - 50
+     - 0.31208% (3.74 mV)
+     - 0.30617% (3.67 mV)
+   * - from the layout
+     - 52
+     - 52
+     - 0.31208% (3.74 mV)
+     - 0.30608% (3.67 mV)
+
+The worst points stay at the clock buffer of ``core_clk`` at (1602.00,
+1148.61) um for VDD and (1602.00, 1145.73) um for VSS, in the middle of the
+strip and far from every feed point, so neither change moves them. The VSS
+average drop fell from 1.99 to 1.98 mV.
+
+Release 1.1
+-----------
+
+The release run of commit 05ea3d2 fed the top at the 50 ``VDD`` and 52
+``VSS`` points written from its own layout (25 and 26 straps, the two narrow
+ones included, 1 um in from each end at x = 1.0 and 3117.56 um). Both levels
+at the typical corner over the full-load stretch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD drop, worst point
+     - VSS drop, worst point
+   * - ``tcs_partition``
+     - 16.67 mW
+     - 0.044% (0.523 mV), ``clkbuf_2_0__f__00196_`` at (429.36, 541.05) um
+     - 0.063% (0.753 mV), ``clkbuf_2_3__f__00194_`` at (103.44, 831.99) um
+   * - ``tcs_top``
+     - 79.37 mW, partitions included
+     - 0.192% (2.30 mV), ``_17901_`` at (1526.12, 1051.12) um
+     - 0.184% (2.21 mV), ``clkbuf_3_2__f__01364_`` at (1205.24, 1152.60) um
+
+The drops fell with the power, from 0.082% and 0.153% in the partition and
+0.312% and 0.306% at the top in release 1.0. Added up, the two levels drop
+at most 0.236% on ``VDD`` and 0.247% on ``VSS``, against the 3% limit.
+
