@@ -7,6 +7,7 @@ ECO_BASE ?= $(if $(ECO_BASE_COMMIT),$(ECO_BASE_TREE)/build/$(LEVEL),$(LAYOUT_BUI
 ECO_CHANGE ?= tests/eco/$(LEVEL).eco
 ECO_DIR ?= build/metal_eco/$(LEVEL)
 ECO_THREADS ?= 4
+ECO_LAYERS ?= Metal2-Metal3
 
 # The top's base reads the partition views and SRAM release that were built
 # beside it, where there are any.
@@ -26,7 +27,7 @@ metal-eco:
 	done
 	rm -rf $(ECO_DIR)/final $(ECO_DIR)/metal_eco.rpt
 	@mkdir -p $(ECO_DIR)
-	LEVEL=$(LEVEL) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_DIR) SRAM_DIR=$(ECO_SRAM) \
+	LEVEL=$(LEVEL) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_DIR) ECO_LAYERS=$(ECO_LAYERS) SRAM_DIR=$(ECO_SRAM) \
 	SDC=$(LAYOUT_CONSTRAINTS)/$(LEVEL)$(LAYOUT_SDC_SUFFIX) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
 	$(PNR) -no_init -threads $(ECO_THREADS) -exit -log $(ECO_DIR)/metal_eco.log flow/metal_eco.tcl
 	@cat $(ECO_DIR)/metal_eco.rpt

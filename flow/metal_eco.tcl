@@ -197,6 +197,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 set released {}
+set shrunk_names {}
 proc release {object} {
   if {[$object isDoNotTouch]} {
     $object setDoNotTouch 0
@@ -212,6 +213,7 @@ foreach operation $operations {
       stop "line $line_number: $inst_name/$pin_name is on no net"
     }
     release [$iterm getNet]
+    lappend shrunk_names [[$iterm getNet] getName]
     $iterm disconnect
     continue
   }
@@ -273,12 +275,21 @@ foreach operation $operations {
 }
 
 # Routing of the touched nets alone
+# A net that lost a pin loses its wires, so that no stub is left at the old
+# pin. The touched nets keep to ECO_LAYERS, pin access aside, so that the
+# change needs as few masks as it can; without the bound the router takes
+# long runs up to Metal5. The router routes a net anew where its wires leave
+# the bound, so a change should tap nets that lie within it.
 foreach net $touched_nets {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getName] in $shrunk_names} {
     odb::dbWire_destroy $wire
   }
 }
+if {$::env(ECO_LAYERS) ne ""} {
+  set_net_routing -layers $::env(ECO_LAYERS) [get_nets [lmap net $touched_nets {$net getName}]]
+}
+report_line layers $::env(ECO_LAYERS)
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
