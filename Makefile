@@ -28,6 +28,7 @@ include flow/metal_eco.mk
 -include scripts/register_groups.mk
 -include scripts/gates.mk
 -include scripts/transitions.mk
+-include scripts/base.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
@@ -132,10 +133,11 @@ signoff-early: $(EARLY_tcs_partition) $(EARLY_tcs_top)
 $(EARLY_tcs_partition): build/tcs_partition/place/place.odb
 
 # CI
-# The function checks of the two levels run side by side, since the mutants
-# take most of CI's time.
+# The function checks of the two levels and of release 1.3's changed top,
+# the RTL that 1.3 ships, run side by side, since the mutants take most of
+# CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_THREADS ?= 7
+CI_THREADS ?= 5
 CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest scan-shift own-checks
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -151,12 +153,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The function checks read the SRAM model from the release.
-ci-function: sram
+# The function checks read the SRAM model from the release, and the changed
+# top reads the patched copy of the RTL and bench.
+ci-function: sram eco-source
 	signoff run signoff/tcs_partition.toml --only $(CI_CHECKS) --out build/signoff/ci_partition -j $(CI_THREADS) > build/signoff_ci_partition.log 2>&1 & partition=$$!; \
 	signoff run signoff/tcs_top.toml --only $(CI_CHECKS) --out build/signoff/ci_top -j $(CI_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
-	status=0; wait $$partition || status=1; wait $$top || status=1; \
-	cat build/signoff_ci_partition.log build/signoff_ci_top.log; \
+	signoff run signoff/tcs_top_wrap.toml --only $(CI_CHECKS) --out build/signoff/ci_top_wrap -j $(CI_THREADS) > build/signoff_ci_top_wrap.log 2>&1 & wrap=$$!; \
+	status=0; wait $$partition || status=1; wait $$top || status=1; wait $$wrap || status=1; \
+	cat build/signoff_ci_partition.log build/signoff_ci_top.log build/signoff_ci_top_wrap.log; \
 	exit $$status
 ci-tools-present: tools-present
 ci-sram: sram
@@ -184,3 +188,8 @@ clean:
 doc-pictures: build/tcs_top/picture/layout.png build/tcs_partition/picture/layout.png
 	convert build/tcs_top/picture/layout.png -resize 700x -colors 64 doc/layout.png
 	convert build/tcs_partition/picture/layout.png -resize 400x -colors 64 doc/partition.png
+
+# Release 1.3's change, which uses the rules above
+include eco/eco.mk
+-include eco/checks.mk
+-include scripts/wrap.mk

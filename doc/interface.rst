@@ -252,15 +252,55 @@ stays in the pipeline until they come.
 Crossing number
 ---------------
 
-The 12-bit crossing number counts accepted strobes modulo 4096. A core reset
-sets it to 0, so the first crossing after reset is number 0.
+The 12-bit crossing number numbers the bunch crossings of an LHC orbit, which
+has 3,564 of them, from 0 to 3563. A core reset sets it to 0, so the first
+crossing after reset is number 0. From release 1.3 the number wraps at the
+end of the orbit.
 
 * An accepted strobe with ``counter_reset`` low at the same edge takes the
-  current number and advances it.
+  number after that of the previous crossing. The crossing after number 3563
+  takes 0, with or without ``counter_reset``.
 * An accepted strobe with ``counter_reset`` high at the same edge takes number
   0, and the next crossing gets 1.
 * ``counter_reset`` high at an edge without an accepted strobe sets the number
   to 0 for the next crossing.
+
+Where the wrap meets a reset, the reset wins, and every case ends with 0 for
+the crossing that the reset or the wrap concerns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Crossing that took 3563
+     - Next crossing
+     - The one after
+   * - No reset (the wrap)
+     - 3563
+     - 0
+     - 1
+   * - ``counter_reset`` with the next crossing's strobe
+     - 3563
+     - 0
+     - 1
+   * - ``counter_reset`` between the two strobes
+     - 3563
+     - 0
+     - 1
+   * - ``counter_reset`` with the strobe that would have taken 3563
+     - 0 (not 3563)
+     - 1
+     - 2
+   * - Core reset between the two strobes
+     - 3563
+     - 0 (first after reset)
+     - 1
+
+Numbers above 3563 never occur. The wrap compares all 12 bits, so such a
+number, after an upset for example, would count on to 4095 and then 0.
+Release 1.2 counts
+accepted strobes modulo 4096: after 3563 come 3564 to 4095 and then 0,
+unless ``counter_reset`` gives 0 first.
 
 ``counter_reset`` moves only the number in the header. Buffer addresses and
 the cutoff table follow a separate crossing index that only a core reset
