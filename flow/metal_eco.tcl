@@ -229,6 +229,17 @@ foreach operation $operations {
 }
 report_line dont_touch_cleared [llength $released]
 
+# Spares that the change takes
+set spares_used [lsort -unique [lmap operation $operations {
+  set name [lindex $operation 2]
+  if {![string match spare_* $name]} continue
+  set name
+}]]
+report_line spares_used [llength $spares_used]
+foreach name $spares_used {
+  report_line "  spare: $name [[[[block] findInst $name] getMaster] getName]"
+}
+
 # Touched nets must end with one driver, and their cells with no open input.
 # A net left with no pin at all is removed.
 set touched_nets {}
