@@ -96,32 +96,44 @@ $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 # The whole run rebuilds every level to GDS first. Until the layout writes
 # final databases, it stops where the flow stops.
 .PHONY: signoff signoff-early
-# Every level is rebuilt to GDS. The top's feed points are compared with its
-# straps and the floorplan and scan targets checked at both levels, then the
-# sign-off command judges the partition and the top, the project's own
-# checks run on the final netlists and on sign-off's extraction, the spares
-# are checked and listed, and the hand-off views are built from the
-# signed-off layouts. A failure of one step does not stop the others,
-# so one run lists every open item.
+# Every level is rebuilt to GDS, and the rebuilt base is held to release
+# 1.2's layouts. Release 1.3's patches are applied to a copy, which is
+# synthesized, and the metal-only change is made on the base top. The top's
+# feed points and the floorplan and scan targets are checked at both levels,
+# then the sign-off command judges the partition, and the base top and the
+# changed top side by side. The project's own checks run on the base and on
+# the changed top, the masks of the change are listed, the wrap run must
+# pass on the changed netlist and fail on 1.2's, and the hand-off set is
+# built from the changed top. A failure of one step does not stop the
+# others, so one run lists every open item. The base top's figures are
+# those of 1.2, so only the partition and the changed top record theirs.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 7
 SIGNOFF_OPTIONS ?=
 signoff: synth
 	$(MAKE) final LEVEL=tcs_partition
 	$(MAKE) partition_views
 	$(MAKE) final LEVEL=tcs_top
 	status=0; \
+	$(MAKE) check-base check-base-selftest || status=1; \
+	$(MAKE) eco-source eco-synth wrap-change || status=1; \
 	$(MAKE) -k check-feed-points check-feed-points-selftest || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_partition || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_top || status=1; \
 	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/tcs_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/tcs_top.toml -j $(SIGNOFF_TOP_THREADS) $(filter-out --record,$(SIGNOFF_OPTIONS)) > build/signoff_tcs_top.log 2>&1 & base=$$!; \
+	signoff run signoff/tcs_top_wrap.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_tcs_top_wrap.log 2>&1 & wrap=$$!; \
+	wait $$base || status=1; wait $$wrap || status=1; \
+	cat build/signoff_tcs_top.log build/signoff_tcs_top_wrap.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) check-transitions check-transitions-selftest || status=1; \
-	$(MAKE) check-spares check-spares-selftest spare-list || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-selftest handoff-views-selftest || status=1; \
+	$(MAKE) check-spares check-spares-selftest || status=1; \
+	$(MAKE) wrap-checks || status=1; \
+	$(MAKE) check-wrap check-wrap-selftest || status=1; \
+	$(MAKE) wrap-handoff || status=1; \
 	exit $$status
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
