@@ -3,11 +3,15 @@
 .PHONY: own-checks check-reset-x check-reset-x-selftest check-cutoff-latency check-cutoff-latency-selftest
 own-checks: check-reset-x check-reset-x-selftest check-cutoff-latency check-cutoff-latency-selftest
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_TIMEOUT := 120
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
 	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Design and bench under check
+CHECK_RTL ?= $(rtl_tcs_top)
+CHECK_BENCH ?= tb/tcs_model_pkg.sv tb/tcs_tb.sv
 
 # Bench run: $(1) bench, $(2) folder, $(3) RTL files
 # The exit code goes to $(2)/status, so the caller judges the run. A run that
@@ -31,7 +35,7 @@ patched_rtl = $(patsubst rtl/%,$(1)/rtl/%,$(rtl_tcs_top))
 # No unknown output after reset
 check-reset-x: $(SRAM)/MANIFEST
 	rm -rf $(CHECKS)/reset_x
-	$(call check_run,reset_x_tb,$(CHECKS)/reset_x,$(rtl_tcs_top))
+	$(call check_run,reset_x_tb,$(CHECKS)/reset_x,$(CHECK_RTL))
 	@grep "^reset-x: " $(CHECKS)/reset_x/sim.log | tail -12 || true
 	@if [ "$$(cat $(CHECKS)/reset_x/status)" != 0 ] || ! grep -q "^reset-x: PASS" $(CHECKS)/reset_x/sim.log; then \
 	  tail -5 $(CHECKS)/reset_x/sim.log; echo "check-reset-x: FAIL, exit $$(cat $(CHECKS)/reset_x/status)"; exit 1; \
@@ -52,7 +56,7 @@ check-reset-x-selftest: $(SRAM)/MANIFEST
 # Histogram to cutoff
 check-cutoff-latency: $(SRAM)/MANIFEST
 	rm -rf $(CHECKS)/cutoff_latency
-	$(call check_run,cutoff_latency_tb,$(CHECKS)/cutoff_latency,$(rtl_tcs_top))
+	$(call check_run,cutoff_latency_tb,$(CHECKS)/cutoff_latency,$(CHECK_RTL))
 	@grep "^cutoff-latency: \|^FIGURE " $(CHECKS)/cutoff_latency/sim.log || true
 	@if [ "$$(cat $(CHECKS)/cutoff_latency/status)" != 0 ] || ! grep -q "^cutoff-latency: PASS" $(CHECKS)/cutoff_latency/sim.log \
 	    || ! grep -q "^FIGURE histogram_to_cutoff_cycles [0-9]" $(CHECKS)/cutoff_latency/sim.log; then \
@@ -81,7 +85,7 @@ PROBE_BENCH := -DTCS_INTERNAL_PROBES $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERIL
 	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Probe run: $(1) folder, $(2) RTL files, $(3) test
-probe_run = mkdir -p $(1); printf '%s\n' -DFUNCTIONAL $(PROBE_BENCH) $(2) tb/tcs_model_pkg.sv tb/tcs_tb.sv > $(1)/files.f; \
+probe_run = mkdir -p $(1); printf '%s\n' -DFUNCTIONAL $(PROBE_BENCH) $(2) $(CHECK_BENCH) > $(1)/files.f; \
 	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/files.f --top tcs_tb +test=$(3) > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status
 
 .PHONY: check-probes check-probes-selftest
@@ -89,7 +93,7 @@ own-checks: check-probes check-probes-selftest
 check-probes: $(SRAM)/MANIFEST
 	@status=0; for run in $(PROBE_RUNS); do \
 	  rm -rf $(CHECKS)/probes/$$run; \
-	  $(call probe_run,$(CHECKS)/probes/$$run,$(rtl_tcs_top),$$run); \
+	  $(call probe_run,$(CHECKS)/probes/$$run,$(CHECK_RTL),$$run); \
 	  if [ "$$(cat $(CHECKS)/probes/$$run/status)" != 0 ] || ! grep -q "^BENCH PASS" $(CHECKS)/probes/$$run/sim.log; then \
 	    grep "BENCH FAIL" $(CHECKS)/probes/$$run/sim.log | head -3; echo "check-probes: FAIL +test=$$run, exit $$(cat $(CHECKS)/probes/$$run/status)"; status=1; \
 	  else echo "check-probes: +test=$$run passed"; fi; \

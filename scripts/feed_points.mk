@@ -3,9 +3,10 @@
 .PHONY: feed-points check-feed-points check-feed-points-selftest
 
 FEED_POINTS := signoff/tcs_top.feed_points.toml
-FEED_POINTS_DEF := build/tcs_top/final/final.def
-FEED_POINTS_BUILD := build/feed_points
+FEED_POINTS_DEF ?= build/tcs_top/final/final.def
+FEED_POINTS_BUILD ?= build/feed_points
 FEED_POINTS_NEW := $(FEED_POINTS_BUILD)/tcs_top.feed_points.toml
+FEED_POINTS_DIFF_OPTIONS ?=
 
 # Generator session, writing $(FEED_POINTS_NEW)
 define feed_points_run
@@ -25,7 +26,7 @@ feed-points:
 
 check-feed-points:
 	$(feed_points_run)
-	@if diff -u $(FEED_POINTS) $(FEED_POINTS_NEW) > $(FEED_POINTS_BUILD)/feed_points.diff; then \
+	@if diff -u $(FEED_POINTS_DIFF_OPTIONS) $(FEED_POINTS) $(FEED_POINTS_NEW) > $(FEED_POINTS_BUILD)/feed_points.diff; then \
 	  echo "check-feed-points: PASS, $(FEED_POINTS) holds the feed points of $(FEED_POINTS_DEF)"; \
 	else \
 	  cat $(FEED_POINTS_BUILD)/feed_points.diff; \
@@ -37,7 +38,7 @@ check-feed-points:
 # before the core moved one row up. They lie 3.78 um below the centre of
 # every 10 um strap, and the narrow VSS strap at y = 14.0 um has none.
 FEED_POINTS_CASE := tests/cases/feed_points_stale.toml
-FEED_POINTS_SELFTEST := build/feed_points_selftest
+FEED_POINTS_SELFTEST ?= build/feed_points_selftest
 check-feed-points-selftest:
 	rm -rf $(FEED_POINTS_SELFTEST)
 	mkdir -p $(FEED_POINTS_SELFTEST)

@@ -3,7 +3,7 @@
 .PHONY: check-gates check-gates-selftest
 own-checks: check-gates check-gates-selftest
 
-GATE_CHECKS := build/gates
+GATE_CHECKS ?= build/gates
 GATE_TIMEOUT := 300
 GATE_COUNT := 73
 
@@ -16,7 +16,7 @@ GATE_RUNS := workload enable core_reset,load_idle ring_update,load_gap
 define gate_files
 	rm -rf $(1)
 	mkdir -p $(1)
-	printf '%s\n' -DFUNCTIONAL $(CHECK_MODELS) $(2) tb/tcs_model_pkg.sv tb/tcs_tb.sv tests/gate_activity_tb.sv > $(1)/gates.f
+	printf '%s\n' -DFUNCTIONAL $(CHECK_MODELS) $(2) $(CHECK_BENCH) tests/gate_activity_tb.sv > $(1)/gates.f
 endef
 
 # Gate run: $(1) folder, $(2) bench test
@@ -34,7 +34,7 @@ gate_verdict = ! grep -q "^run ended with exit\|BENCH FAIL" $(1) \
 	  = "$$(awk '$$1 == "gate-activity:" && $$2 == "windows" { for (i = 3; i <= NF; i++) printf "%s ", $$i }' $(1))"; }
 
 check-gates: $(SRAM)/MANIFEST
-	$(call gate_files,$(GATE_CHECKS)/rtl,$(rtl_tcs_top))
+	$(call gate_files,$(GATE_CHECKS)/rtl,$(CHECK_RTL))
 	for run in $(GATE_RUNS); do $(call gate_sim,$(GATE_CHECKS)/rtl,$$run); done
 	@status=0; for run in $(GATE_RUNS); do \
 	  log=$(GATE_CHECKS)/rtl/$$run.log; \

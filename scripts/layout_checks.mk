@@ -3,7 +3,7 @@
 .PHONY: layout-checks check-flat-timing check-flat-timing-selftest check-clock-tree check-clock-tree-selftest check-channels check-channels-selftest
 layout-checks: check-flat-timing check-flat-timing-selftest check-clock-tree check-clock-tree-selftest check-channels check-channels-selftest
 
-LAYOUT_CHECKS := build/layout_checks
+LAYOUT_CHECKS ?= build/layout_checks
 LAYOUT_CHECK_THREADS := 4
 LAYOUT_CHECK_TIMEOUT := 1800
 LAYOUT_CHECK_CONSTRAINTS ?= constraints
@@ -13,8 +13,8 @@ LAYOUT_CHECK_CONSTRAINTS ?= constraints
 # edge kept no parasitics even after the joined nets were read (1,552
 # drivers without wire).
 PARTITIONS := u_partition_0 u_partition_1 u_partition_2 u_partition_3
-PARTITION_FINAL := build/tcs_partition/final
-TOP_FINAL := build/tcs_top/final
+PARTITION_FINAL ?= build/tcs_partition/final
+TOP_FINAL ?= build/tcs_top/final
 
 # Nets across the partition edges, with the parasitics of both sides
 BOUNDARY_SPEF := $(LAYOUT_CHECKS)/boundary.spef

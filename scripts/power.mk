@@ -2,7 +2,7 @@
 
 .PHONY: check-idle-power check-idle-power-selftest
 
-POWER := build/power
+POWER ?= build/power
 POWER_STAGE ?= place
 POWER_LIMIT_PCT ?= 15
 POWER_THREADS := 4
@@ -12,8 +12,12 @@ POWER_KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 POWER_MODELS = $(POWER_KIT_VERILOG)/sg13g2_stdcell.v $(POWER_KIT_VERILOG)/sg13g2_udp.v \
 	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-power_netlist = build/$(1)/$(POWER_STAGE)/$(POWER_STAGE).v
-power_spef = $(wildcard build/$(1)/$(POWER_STAGE)/$(POWER_STAGE).spef)
+# Layout of each level at the stage, and the bench that drives them
+POWER_LAYOUT_tcs_partition ?= build/tcs_partition/$(POWER_STAGE)
+POWER_LAYOUT_tcs_top ?= build/tcs_top/$(POWER_STAGE)
+POWER_BENCH ?= tb/tcs_model_pkg.sv tb/tcs_tb.sv
+power_netlist = $(POWER_LAYOUT_$(1))/$(POWER_STAGE).v
+power_spef = $(wildcard $(POWER_LAYOUT_$(1))/$(POWER_STAGE).spef)
 
 # The two window runs go side by side, so each gets half of POWER_THREADS.
 check-idle-power check-idle-power-selftest: SIM_THREADS = 2
@@ -34,7 +38,7 @@ define power_run
 	rm -rf $(1)
 	mkdir -p $(1)
 	for netlist in $(2) $(3); do test -s $$netlist || { echo "idle-power: FAIL, no netlist $$netlist"; exit 1; }; done
-	printf '%s\n' -DFUNCTIONAL $(POWER_MODELS) $(2) $(3) tb/tcs_model_pkg.sv tb/tcs_tb.sv > $(1)/bench.f
+	printf '%s\n' -DFUNCTIONAL $(POWER_MODELS) $(2) $(3) $(POWER_BENCH) > $(1)/bench.f
 	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/bench.f --top tcs_tb +test=workload > $(1)/bench.log 2>&1 \
 	  || { tail -5 $(1)/bench.log; echo "idle-power: FAIL, the workload run on the netlist ended with an error"; exit 1; }
 	grep -q "^BENCH PASS" $(1)/bench.log || $(if $(4),echo "idle-power: the workload run on the spoiled netlists did not pass and its window times are used as printed",$(call power_bench_failed,$(1)))

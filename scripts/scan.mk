@@ -3,14 +3,17 @@
 .PHONY: check-scan check-scan-partition check-scan-top check-scan-selftest check-scan-selftest-partition check-scan-selftest-top
 check-scan: check-scan-partition check-scan-top
 
-# The netlists of a stage are build/LEVEL/STAGE/STAGE.v (place or final).
+# The netlists of a stage (place or final) are STAGE.v in each level's folder
+# of that stage, build/LEVEL/STAGE unless another is given.
 SCAN_STAGE ?= place
-SCAN := build/scan/$(SCAN_STAGE)
+SCAN ?= build/scan/$(SCAN_STAGE)
 SCAN_TIMEOUT := 300
 SCAN_KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SCAN_MODELS = $(SCAN_KIT_VERILOG)/sg13g2_stdcell.v $(SCAN_KIT_VERILOG)/sg13g2_udp.v \
 	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-scan_netlist = build/$(1)/$(SCAN_STAGE)/$(SCAN_STAGE).v
+SCAN_LAYOUT_tcs_partition ?= build/tcs_partition/$(SCAN_STAGE)
+SCAN_LAYOUT_tcs_top ?= build/tcs_top/$(SCAN_STAGE)
+scan_netlist = $(SCAN_LAYOUT_$(1))/$(SCAN_STAGE).v
 scan_report = build/$(1)/place/stitch.rpt
 
 # Chain lengths from the stitch report of level $(1) into $(2)

@@ -4,22 +4,29 @@
 # against the SDC's clock-path limit, so this check stands in for it.
 
 .PHONY: check-transitions check-transitions-selftest
-TRANSITIONS := build/checks/transitions
+TRANSITIONS ?= build/checks/transitions
 TRANSITION_CLOCK_LIMIT := 0.25
-SIGNOFF_SPEF = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+TRANSITION_LEVELS ?= tcs_partition tcs_top
+
+# Final layout and sign-off run of each level
+TRANSITION_LAYOUT_tcs_partition ?= build/tcs_partition/final
+TRANSITION_LAYOUT_tcs_top ?= build/tcs_top/final
+TRANSITION_SIGNOFF_tcs_partition ?= build/signoff/tcs_partition
+TRANSITION_SIGNOFF_tcs_top ?= build/signoff/tcs_top
+SIGNOFF_SPEF = $(TRANSITION_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef
 
 # Session: $(1) level, $(2) folder, $(3) clock limit
-transitions_run = mkdir -p $(2); LEVEL=$(1) NETLIST=build/$(1)/final/final.v SPEF=$(call SIGNOFF_SPEF,$(1)) \
+transitions_run = mkdir -p $(2); LEVEL=$(1) NETLIST=$(TRANSITION_LAYOUT_$(1))/final.v SPEF=$(call SIGNOFF_SPEF,$(1)) \
 	SDC=constraints/$(1).func.sdc SRAM_DIR=$(SRAM) PARTITION_VIEWS=build/tcs_partition/views \
 	CLOCK_LIMIT_NS=$(3) REPORT=$(2)/transitions.rpt \
 	timeout 900 $(STA) -no_init -threads 2 -exit scripts/report_transitions.tcl > $(2)/sta.log 2>&1
 
 check-transitions: $(SRAM)/MANIFEST
-	@status=0; for level in tcs_partition tcs_top; do \
-	  $(call transitions_run,$$level,$(TRANSITIONS)/$$level,$(TRANSITION_CLOCK_LIMIT)) || status=1; \
-	  grep -h "^transitions: " $(TRANSITIONS)/$$level/sta.log || tail -3 $(TRANSITIONS)/$$level/sta.log; \
-	  cat $(TRANSITIONS)/$$level/transitions.rpt 2> /dev/null || true; \
-	done; exit $$status
+	@status=0; $(foreach level,$(TRANSITION_LEVELS), \
+	  $(call transitions_run,$(level),$(TRANSITIONS)/$(level),$(TRANSITION_CLOCK_LIMIT)) || status=1; \
+	  grep -h "^transitions: " $(TRANSITIONS)/$(level)/sta.log || tail -3 $(TRANSITIONS)/$(level)/sta.log; \
+	  cat $(TRANSITIONS)/$(level)/transitions.rpt 2> /dev/null || true;) \
+	exit $$status
 
 # The check must fail the partition's clock at a limit of 0.15 ns.
 check-transitions-selftest: $(SRAM)/MANIFEST
