@@ -335,6 +335,8 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
 }
 
+# The clock tree of a routed layout builds some levels from inverters, so
+# inverters are followed as buffers are.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -351,7 +353,7 @@ proc clock_root {iterm} {
       set inst [$driver getInst]
       if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
         set next [[$inst findITerm CLK] getNet]
-      } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm A] getNet]
       }
     }
