@@ -39,6 +39,32 @@ foreach lib [lrange $files 0 end-3] {
 read_verilog $::env(NETLIST)
 link_design $level
 read_spef $::env(SPEF)
+
+# Every connected driver must have parasitics, so that an extraction of
+# another layout fails instead of giving slews without wire. Outputs without
+# loads, such as the spares', have no wire to extract.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+set counts [regexp -all -inline {Found (\d+) (partially )?unannotated} $text]
+if {[llength $counts] != 6} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set bare {}
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+    set section [expr {$partly eq "" ? "whole" : "partial"}]
+  } elseif {$section eq "whole" && [string trim $line] ne ""} {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+      lappend bare [string trim $line]
+    }
+  }
+}
+if {[llength $bare] > 0 || [lindex $counts 4] > 0} {
+  fail "[llength $bare] drivers without parasitics ([lrange $bare 0 2]), [lindex $counts 4] partly without, in [file tail $::env(SPEF)]"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
