@@ -398,3 +398,87 @@ or run that covers it.
        bars are not claimed; the release run of each level is recorded with
        every failing item and its reason.
      - ``signoff run --release`` of both levels, ``runs/release-1.2.rst``
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 makes the first functional change on the 1.2 base:
+the crossing number wraps from 3563 to 0 (``doc/interface.rst``, Crossing
+number). It is built as the requirements ask for a change made as an ECO.
+The 1.2 RTL, constraints and layout scripts stay as they are, the RTL and
+bench changes are patches in ``eco/`` that make applies to a copy, a
+metal-only change file wires the wrap from spare gates, and the changed top
+has its own sign-off configuration (``signoff/tcs_top_wrap.toml``) with a
+frozen check and goals of its own. The plan was read before it was built,
+against ordinary operation, limits, mode changes and the budgets. The first
+three rows are the findings of the release 1.2 review that this release
+fixes; the rest are the findings on the 1.3 plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The bench no longer needs to be locked, but the top's control-mutant
+       bar stays at 12 of 20 against 14, and neither an extra bench nor the
+       clock gate check counts at a release run.
+     - moderate
+     - Each of the eight survivors was worked through the RTL and tried as
+       a hand-made mutant against all twelve runs. None shows at a port:
+       four change only registers whose loads read them a cycle or more
+       after they settle, and four change only clock gate enables or a
+       second ring copy of equal data. The reasons are in
+       ``runs/release-1.3.rst``. The release bars are claimed only if the
+       release runs pass.
+     - ``signoff run --release`` of ``tcs_partition`` and of the changed
+       top, ``runs/release-1.3.rst``
+   * - After a change, the spare check can't tell used spares from faults,
+       and no figure says how many spares are left or how far the next
+       complete cluster is.
+     - moderate
+     - Made, as in the last row.
+     - ``make check-spares-change``
+   * - The timing of a change is not recorded apart from its release.
+     - minor
+     - Made. One record per release, with the changed paths before and
+       after the change.
+     - ``runs/timing-1.3.rst``
+   * - The base comparison by checksum fails on every rebuild, since the
+       final GDS carries its write date.
+     - serious
+     - Made. Digests of each level's DEF without its header and of its GDS
+       read cell by cell, layer by layer and shape by shape, recorded from a
+       build of 58083d3 (``runs/release-1.2.digests``). ``make signoff``
+       fails when the rebuilt base differs.
+     - ``make check-base`` and ``make check-base-selftest``
+   * - The changed top's equivalence has no resynthesized reference: the
+       base's netlist fails on all 12 crossing number registers.
+     - serious
+     - Made. make synthesizes the patched copy with the unchanged script,
+       and the change's configuration points ``files.synth`` at it.
+     - ``equiv`` and ``rtl`` of ``signoff/tcs_top_wrap.toml``
+   * - One wrap needs about 10,700 cycles at three-cycle crossings, beyond
+       the bench's budget, and the ``counter_reset`` cases near the wrap
+       pass on 1.2 as well.
+     - moderate
+     - Made. The wraps run inside the ring-reset run with the data path off
+       for the long stretches, and the plain wrap is the case that must fail
+       on 1.2. The bench keeps its twelve runs and its budget.
+     - ``make check-wrap`` on the changed netlist and
+       ``make check-wrap-selftest`` on the 1.2 RTL and netlist
+   * - Neither route to the release bars can work with the bench locked.
+     - moderate
+     - The bench is no longer locked; see the first row.
+     - ``signoff run --release``, ``runs/release-1.3.rst``
+   * - The spare check can't pass on the changed layout: used spares have
+       untied inputs and loaded outputs, and a register near crossing
+       control is about 133 um from the next complete cluster.
+     - serious
+     - Made. The check takes the change file, exempts exactly the pins it
+       names and fails any other departure. Mix and reach are judged on the
+       base, and the changed layout's spares left and reach to a complete
+       cluster are reported.
+     - ``make check-spares-change`` and its failing cases

@@ -594,6 +594,31 @@ spares and the connections to cut and make, and ``make metal-eco-signoff``
 runs the level's sign-off with a frozen check against the base
 (``runs/release-1.2.rst`` records the trial at both levels).
 
+Release 1.3 change
+------------------
+
+Release 1.3 is a metal-only change of the 1.2 top: the crossing number
+wraps from 3563 to 0 (Interface, Crossing number). The partition is not
+changed, so its GDS, LEF and timing views are those of 1.2. The top keeps
+every cell, its place and orientation, the fill, the pins, the outline and
+the ports of 1.2, and its port budgets and clocks.
+
+The change takes 13 spares of the top's clusters 01 and 02, beside crossing
+control: four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``, two
+``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1`` and two ``sg13g2_inv_1``. They
+form a full 12-bit compare of the number with 3563, which holds the count
+enable low so that the next accepted strobe loads 0. The spare list of the
+top marks them as used by ``tcs_top.eco``.
+
+Its nets are routed on ``Metal2`` and ``Metal3``, with ``Metal1`` for pin
+access. Compared layer by layer with the 1.2 GDS, partitions and SRAMs
+merged in, the change's GDS differs on ``Metal1`` (8/0), ``Via1`` (19/0),
+``Metal2`` (10/0), ``Via2`` (29/0) and ``Metal3`` (30/0). The ``Metal1``
+shapes are drawn anew with the same merged geometry, so the change needs
+four new masks: ``Via1``, ``Metal2``, ``Via2`` and ``Metal3``. Every other
+layer, ``Via3`` to ``TopMetal2`` and all layers up to ``Cont``, is that of
+1.2 (``make check-masks``, ``runs/release-1.3.rst``).
+
 Open items
 ----------
 

@@ -1588,6 +1588,29 @@ counts the spare flops' tied clock pins apart and fails one on a clock
 clock (``tests/cases/clock_pin_open.tcl``). The idle power check counts the
 spares' open outputs apart from the drivers that must carry parasitics.
 
+*Metal-only change.* Release 1.3 adds four checks for a change made on a
+routed base. ``make check-base`` (``scripts/layout_digest.py``) digests each
+level's final DEF without the lines before ``DIEAREA`` and its GDS read
+through KLayout cell by cell, layer by layer and shape by shape, and fails
+when a rebuilt base differs from the digests of the 1.2 release build
+(``runs/release-1.2.digests``). Its selftest fails it on a GDS shape moved
+by 5 nm, a DEF component moved by one site, a cut GDS and a missing DEF,
+and passes a GDS written back unchanged. ``make check-masks``
+(``scripts/compare_masks.py``) compares the changed top's GDS with the
+base's layer by layer, partitions and SRAMs merged in, lists the layers that
+differ, and fails on any difference in a layer below ``Metal1`` or a via
+below ``Via1`` and on any cell or placement that changed; its selftest moves
+a ``Cont`` shape, a ``GatPoly`` shape and an instance. With the change file,
+``make check-spares-change`` exempts exactly the spare pins that the file
+names, fails an untied input, a loaded output or a used spare that it does
+not name and a spare that is not where the base has it, and reports per
+region and type the spares left and the reach to a cluster whose mix is
+still unused. Its selftest leaves a used spare out of the file, names a
+wrong net and moves a spare. ``make check-wrap`` runs the patched bench's
+wrap run on the patched RTL and the changed netlist, and its selftest must
+see it fail on the 1.2 RTL and netlist with a frame numbered 3564 where 0 is
+due.
+
 *Transitions.* ``make check-transitions`` (``scripts/report_transitions.tcl``)
 times each level's routed netlist at the slow corner on the sign-off
 command's extraction and fails a clock pin over 0.25 ns or a data pin over
