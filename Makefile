@@ -145,11 +145,14 @@ signoff-early: $(EARLY_tcs_partition) $(EARLY_tcs_top)
 $(EARLY_tcs_partition): build/tcs_partition/place/place.odb
 
 # CI
-# The function checks of the two levels and of release 1.3's changed top,
+# The function checks of the partition and of release 1.3's changed top,
 # the RTL that 1.3 ships, run side by side, since the mutants take most of
-# CI's time.
+# CI's time. The base top runs them without its mutants, which make signoff
+# runs, because its RTL and bench are those of 1.2.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_THREADS ?= 5
+CI_BASE_TOP_CHECKS ?= lock,design,bench,coverage
+CI_THREADS ?= 6
+CI_BASE_TOP_THREADS ?= 3
 CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest scan-shift own-checks
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -169,7 +172,7 @@ ci:
 # top reads the patched copy of the RTL and bench.
 ci-function: sram eco-source
 	signoff run signoff/tcs_partition.toml --only $(CI_CHECKS) --out build/signoff/ci_partition -j $(CI_THREADS) > build/signoff_ci_partition.log 2>&1 & partition=$$!; \
-	signoff run signoff/tcs_top.toml --only $(CI_CHECKS) --out build/signoff/ci_top -j $(CI_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
+	signoff run signoff/tcs_top.toml --only $(CI_BASE_TOP_CHECKS) --out build/signoff/ci_top -j $(CI_BASE_TOP_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
 	signoff run signoff/tcs_top_wrap.toml --only $(CI_CHECKS) --out build/signoff/ci_top_wrap -j $(CI_THREADS) > build/signoff_ci_top_wrap.log 2>&1 & wrap=$$!; \
 	status=0; wait $$partition || status=1; wait $$top || status=1; wait $$wrap || status=1; \
 	cat build/signoff_ci_partition.log build/signoff_ci_top.log build/signoff_ci_top_wrap.log; \
