@@ -45,3 +45,26 @@ tcs_top,setup_slack_ns,1.33997
 tcs_top,synth_cells,12536
 tcs_top,timed_endpoints,14688
 tcs_top,wire_length_um,1.89241e+06
+tcs_top_wrap,bench_busy_end_ns,73644
+tcs_top_wrap,bench_busy_start_ns,51479
+tcs_top_wrap,bench_cycles,10090
+tcs_top_wrap,bench_frames_latency_9,920
+tcs_top_wrap,bench_frames_latency_total,920
+tcs_top_wrap,bench_idle_end_ns,51017
+tcs_top_wrap,bench_idle_start_ns,48829
+tcs_top_wrap,bench_latency_max_crossings,9
+tcs_top_wrap,bench_latency_min_crossings,9
+tcs_top_wrap,bench_throughput,64
+tcs_top_wrap,cell_area_um2,309778
+tcs_top_wrap,core_area_um2,3.86652e+06
+tcs_top_wrap,die_area_um2,3.89009e+06
+tcs_top_wrap,excepted_endpoints,72
+tcs_top_wrap,exceptions,12
+tcs_top_wrap,hold_slack_ns,0.108942
+tcs_top_wrap,max_delays_ns,47.299
+tcs_top_wrap,period_ns,7.299
+tcs_top_wrap,power_mw,77.6514
+tcs_top_wrap,setup_slack_ns,1.33997
+tcs_top_wrap,synth_cells,12510
+tcs_top_wrap,timed_endpoints,14688
+tcs_top_wrap,wire_length_um,1.89402e+06
