@@ -15,8 +15,8 @@ TRANSITION_SIGNOFF_tcs_partition ?= build/signoff/tcs_partition
 TRANSITION_SIGNOFF_tcs_top ?= build/signoff/tcs_top
 SIGNOFF_SPEF = $(TRANSITION_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef
 
-# Session: $(1) level, $(2) folder, $(3) clock limit
-transitions_run = mkdir -p $(2); LEVEL=$(1) NETLIST=$(TRANSITION_LAYOUT_$(1))/final.v SPEF=$(call SIGNOFF_SPEF,$(1)) \
+# Session: $(1) level, $(2) folder, $(3) clock limit, $(4) another SPEF
+transitions_run = mkdir -p $(2); LEVEL=$(1) NETLIST=$(TRANSITION_LAYOUT_$(1))/final.v SPEF=$(if $(4),$(4),$(call SIGNOFF_SPEF,$(1))) \
 	SDC=constraints/$(1).func.sdc SRAM_DIR=$(SRAM) PARTITION_VIEWS=build/tcs_partition/views \
 	CLOCK_LIMIT_NS=$(3) REPORT=$(2)/transitions.rpt \
 	timeout 900 $(STA) -no_init -threads 2 -exit scripts/report_transitions.tcl > $(2)/sta.log 2>&1
@@ -36,4 +36,12 @@ check-transitions-selftest: $(SRAM)/MANIFEST
 	@grep -q "^transitions: FAIL tcs_partition, [1-9][0-9]* clock and" $(TRANSITIONS)/selftest/sta.log || \
 	  { tail -3 $(TRANSITIONS)/selftest/sta.log; echo "$@: FAIL, no clock failure reported"; exit 1; }
 	@grep -h "^transitions: " $(TRANSITIONS)/selftest/sta.log
-	@echo "$@: PASS, the check failed the partition's clock at 0.15 ns"
+	@mkdir -p $(TRANSITIONS)/selftest_cut
+	awk '/^\*D_NET/ { nets++ } nets <= 1000 { print }' $(call SIGNOFF_SPEF,tcs_partition) > $(TRANSITIONS)/selftest_cut/cut.spef
+	@if $(call transitions_run,tcs_partition,$(TRANSITIONS)/selftest_cut,$(TRANSITION_CLOCK_LIMIT),$(TRANSITIONS)/selftest_cut/cut.spef); then \
+	  echo "$@: FAIL, the check passed an extraction cut after 1,000 nets"; exit 1; \
+	fi
+	@grep -q "^transitions: FAIL tcs_partition, [1-9][0-9]* drivers without parasitics" $(TRANSITIONS)/selftest_cut/sta.log || \
+	  { tail -3 $(TRANSITIONS)/selftest_cut/sta.log; echo "$@: FAIL, no driver without parasitics reported"; exit 1; }
+	@grep -h "^transitions: " $(TRANSITIONS)/selftest_cut/sta.log
+	@echo "$@: PASS, the check failed the partition's clock at 0.15 ns and an extraction cut after 1,000 nets"
