@@ -426,8 +426,8 @@ fixes; the rest are the findings on the 1.3 plan.
        bar stays at 12 of 20 against 14, and neither an extra bench nor the
        clock gate check counts at a release run.
      - moderate
-     - Each of the eight survivors was worked through the RTL and tried as
-       a hand-made mutant against all twelve runs. None shows at a port:
+     - Each of the eight survivors was traced through the RTL and built as
+       a mutant of its own against all twelve runs. None shows at a port:
        four change only registers whose loads read them a cycle or more
        after they settle, and four change only clock gate enables or a
        second ring copy of equal data. The reasons are in

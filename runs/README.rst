@@ -303,6 +303,26 @@ the macros.
      - 0
      - 0
      - 309,778
+   * - `Release 1.3 <release-1.3.rst>`_
+     - d0a922c
+     - partition
+     - sign-off run, SIGNOFF PASS (the 1.2 layout, rebuilt)
+     - +0.958
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 280,933
+   * - `Release 1.3 <release-1.3.rst>`_
+     - d0a922c
+     - top, changed
+     - metal-only change and its sign-off run, SIGNOFF PASS
+     - +1.340
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 309,778
 
 Other records:
 
@@ -333,3 +353,8 @@ Other records:
 * `Release 1.2 <release-1.2.rst>`_ and `Timing of 1.2 <timing-1.2.rst>`_:
   the release run of 1.2, the release runs of the sign-off command, the
   trial metal-only change of both levels, and the figures against 1.1.
+* `Release 1.3 <release-1.3.rst>`_ and `Timing of 1.3 <timing-1.3.rst>`_:
+  the release run of 1.3, the metal-only change that wraps the crossing
+  number, its sign-off, masks and spares, the first change file that the
+  equivalence check failed, and the routes that reached Metal4 and Metal5
+  before the change was bounded to Metal2 and Metal3.

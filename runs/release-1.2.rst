@@ -394,3 +394,16 @@ against the flat design of both routed netlists::
 
 The manifest calls the tree clean: ``--record`` wrote ``runs/signoff.csv``
 with the figures that 58083d3 already holds.
+
+Layout digests
+--------------
+
+Release 1.3 rebuilds this release as its base and must show that the
+rebuilt layouts are these. The GDS carries its write date, so the files'
+checksums differ on every rebuild. ``runs/release-1.2.digests`` holds instead
+a digest of each level's final DEF without the lines before ``DIEAREA``, and
+of its final GDS read through KLayout cell by cell, layer by layer and shape
+by shape. ``scripts/layout_digest.py`` wrote it from the release run's build
+above with ``make base-digests``. The build of cb62a06 and a later rebuild
+of the same scripts gave the same four digests; the 1.1 build differs in all
+four. ``make check-base`` compares a build with the file.
