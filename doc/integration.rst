@@ -6,8 +6,12 @@ holds four placed instances of the hardened partition ``tcs_partition`` and
 the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
-Figures measured in sign-off come from the release run of release 1.2, on
-commit 58083d3, unless they name another release.
+Figures measured in sign-off come from the release run of release 1.3, on
+commit d0a922c, unless they name another release.
+
+Release 1.3 changes the top's metal only: the crossing number wraps at
+3563 (see Release 1.3 change below). The outline, pins, straps, ports,
+budgets and clocks, and the partition's views, are those of 1.2.
 
 Release 1.2 keeps the outline, pins, straps, ports, budgets and clocks of
 1.1. It adds spare cells to both levels and their lists to the hand-off
@@ -30,10 +34,12 @@ Views
 -----
 
 The views are built from the committed sources and the installed PDK, and
-none of them is committed. ``make signoff`` routes both levels to GDS, runs
-the sign-off command on each, and ends with ``make handoff``, which collects
-the views below in ``build/handoff`` from the final layouts and the sign-off
-runs' parasitics, together with a manifest that gives the checksum of every
+none of them is committed. ``make signoff`` routes both levels to GDS,
+makes release 1.3's change on the top, runs the sign-off command on each,
+and ends with ``make wrap-handoff``, which collects the views below in
+``build/handoff_wrap`` from the partition's and the changed top's final
+layouts and the sign-off runs' parasitics (``make handoff`` does the same
+for the base top into ``build/handoff``), together with a manifest that gives the checksum of every
 file, the commit and the runs. ``make handoff-check`` then loads the views as
 a chip would (the abstract and one corner's timing view under a wrapper, with
 the hand-off SDC of the mode). It compares every port's slack in the
