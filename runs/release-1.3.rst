@@ -2,7 +2,10 @@ Release 1.3
 ===========
 
 Release 1.3 is commit d0a922c: the crossing number wraps from 3563 to 0, as
-a metal-only change of the release 1.2 top. Its release run followed the
+a metal-only change of the release 1.2 top. The commits after it change CI
+(d08ba53), add a failing case to the transition check's selftest (1859bcb)
+and add records and documents; none changes what the layouts or the
+sign-off runs read. Its release run followed the
 README as a new user would: a clean clone of the repository, a new home
 folder, and::
 
@@ -270,4 +273,7 @@ document) with an empty home folder passed 12 of 12 steps in 24 minutes, on
 a machine that the release run was loading. The function step took 1,250
 s, with the mutants of the partition, the base top and the changed top side
 by side. d08ba53 then moved the base top's mutants from CI to ``make
-signoff``, as its RTL and bench are those of 1.2. CI_RERUN
+signoff``, as its RTL and bench are those of 1.2.
+CI on a clean clone of 0e6e8ac, with an empty home folder, passed 12 of 12 steps in 774 seconds on an otherwise
+idle machine; the function step took 622 s, with the mutants of the
+partition in 497 s and of the changed top in 619 s.
