@@ -39,6 +39,13 @@ package tcs_model_pkg;
     return config_value;
   endfunction
 
+  // Crossing number, which wraps after the orbit's last crossing
+  localparam logic [11:0] ORBIT_LAST = 12'd3563;
+
+  function automatic logic [11:0] number_after(logic [11:0] number);
+    return (number == ORBIT_LAST) ? 12'd0 : number + 12'd1;
+  endfunction
+
   function automatic int lanes_used(logic [2:0] lanes);
     return (lanes == 0) ? 1 : int'(lanes);
   endfunction
