@@ -28,7 +28,9 @@ include flow/metal_eco.mk
 -include scripts/register_groups.mk
 -include scripts/gates.mk
 -include scripts/transitions.mk
--include scripts/base.mk
+-include scripts/masks.mk
+-include scripts/pins.mk
+-include scripts/timing_groups.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
@@ -93,66 +95,65 @@ $(eval $(call content_stamp,build/equivalence/tcs_partition/inputs.sum,$(EQUIV_N
 $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 
 # Sign-off
-# The whole run rebuilds every level to GDS first. Until the layout writes
-# final databases, it stops where the flow stops.
-.PHONY: signoff signoff-early
-# Every level is rebuilt to GDS, and the rebuilt base is held to release
-# 1.2's layouts. Release 1.3's patches are applied to a copy, which is
-# synthesized, and the metal-only change is made on the base top. The top's
-# feed points and the floorplan and scan targets are checked at both levels,
-# then the sign-off command judges the partition, and the base top and the
-# changed top side by side. The project's own checks run on the base and on
-# the changed top, the masks of the change are listed, the wrap run must
-# pass on the changed netlist and fail on 1.2's, and the hand-off set is
-# built from the changed top. A failure of one step does not stop the
-# others, so one run lists every open item. The base top's figures are
-# those of 1.2, so only the partition and the changed top record theirs.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_TOP_THREADS ?= 7
+# The whole run rebuilds every level to GDS first. The top's feed points, the
+# outline and pins against release 1.2, and the floorplan and scan targets
+# are checked at both levels, then the sign-off command judges the partition
+# and the top side by side. A failure of one step does not stop the others,
+# so one run lists every open item.
+.PHONY: signoff signoff-early signoff-1.3
+SIGNOFF_THREADS ?= 6
+SIGNOFF_TOP_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
+SIGNOFF_PARTITION := signoff/tcs_partition_160.toml
+SIGNOFF_TOP := signoff/tcs_top_160.toml
 signoff: synth
 	$(MAKE) final LEVEL=tcs_partition
 	$(MAKE) partition_views
 	$(MAKE) final LEVEL=tcs_top
 	status=0; \
-	$(MAKE) check-base check-base-selftest || status=1; \
-	$(MAKE) eco-source eco-synth wrap-change || status=1; \
 	$(MAKE) -k check-feed-points check-feed-points-selftest || status=1; \
+	$(MAKE) -k check-pins check-pins-selftest || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_partition || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_top || status=1; \
-	signoff run signoff/tcs_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/tcs_top.toml -j $(SIGNOFF_TOP_THREADS) $(filter-out --record,$(SIGNOFF_OPTIONS)) > build/signoff_tcs_top.log 2>&1 & base=$$!; \
-	signoff run signoff/tcs_top_wrap.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_tcs_top_wrap.log 2>&1 & wrap=$$!; \
-	wait $$base || status=1; wait $$wrap || status=1; \
-	cat build/signoff_tcs_top.log build/signoff_tcs_top_wrap.log; \
+	signoff run $(SIGNOFF_PARTITION) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_partition.log 2>&1 & partition=$$!; \
+	signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_top.log 2>&1 & top=$$!; \
+	wait $$partition || status=1; wait $$top || status=1; \
+	cat build/signoff_partition.log build/signoff_top.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) timing-groups || status=1; \
 	$(MAKE) check-transitions check-transitions-selftest || status=1; \
-	$(MAKE) check-spares check-spares-selftest || status=1; \
-	$(MAKE) wrap-checks || status=1; \
-	$(MAKE) check-wrap check-wrap-selftest || status=1; \
-	$(MAKE) wrap-handoff || status=1; \
+	$(MAKE) check-spares check-spares-selftest spare-list || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-selftest handoff-views-selftest || status=1; \
 	exit $$status
+
+# Release 1.3, the 137 MHz grade, is built only from its own commit, in a
+# worktree under build/ where no lock is visible. Its own make signoff runs
+# there with the options given.
+RELEASE_1_3 := d0a922c
+RELEASE_1_3_TREE := build/release-1.3
+signoff-1.3:
+	rm -rf $(RELEASE_1_3_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_3_TREE) $(RELEASE_1_3)
+	test "$$(git -C $(RELEASE_1_3_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_3)
+	$(MAKE) -C $(RELEASE_1_3_TREE) signoff SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)"
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
 EARLY_tcs_top := build/tcs_top/synth/synth.v
 signoff-early: $(EARLY_tcs_partition) $(EARLY_tcs_top)
-	signoff run signoff/tcs_partition.toml --early $(EARLY_tcs_partition) --out build/signoff/ci_early_partition -j $(TOOL_THREADS)
-	signoff run signoff/tcs_top.toml --early $(EARLY_tcs_top) --out build/signoff/ci_early_top -j $(TOOL_THREADS)
+	signoff run $(SIGNOFF_PARTITION) --early $(EARLY_tcs_partition) --out build/signoff/ci_early_partition -j $(TOOL_THREADS)
+	signoff run $(SIGNOFF_TOP) --early $(EARLY_tcs_top) --out build/signoff/ci_early_top -j $(TOOL_THREADS)
 
 $(EARLY_tcs_partition): build/tcs_partition/place/place.odb
 
 # CI
-# The function checks of the partition and of release 1.3's changed top,
-# the RTL that 1.3 ships, run side by side, since the mutants take most of
-# CI's time. The base top runs them without its mutants, which make signoff
-# runs, because its RTL and bench are those of 1.2.
+# The function checks of both levels run side by side, since the mutants
+# take most of CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_BASE_TOP_CHECKS ?= lock,design,bench,coverage
 CI_THREADS ?= 6
-CI_BASE_TOP_THREADS ?= 3
 CI_STEPS := tools-present sram check-release check-release-selftest function layout-partition equivalence signoff-early floorplan-check floorplan-check-selftest scan-shift own-checks
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -168,14 +169,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The function checks read the SRAM model from the release, and the changed
-# top reads the patched copy of the RTL and bench.
-ci-function: sram eco-source
-	signoff run signoff/tcs_partition.toml --only $(CI_CHECKS) --out build/signoff/ci_partition -j $(CI_THREADS) > build/signoff_ci_partition.log 2>&1 & partition=$$!; \
-	signoff run signoff/tcs_top.toml --only $(CI_BASE_TOP_CHECKS) --out build/signoff/ci_top -j $(CI_BASE_TOP_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
-	signoff run signoff/tcs_top_wrap.toml --only $(CI_CHECKS) --out build/signoff/ci_top_wrap -j $(CI_THREADS) > build/signoff_ci_top_wrap.log 2>&1 & wrap=$$!; \
-	status=0; wait $$partition || status=1; wait $$top || status=1; wait $$wrap || status=1; \
-	cat build/signoff_ci_partition.log build/signoff_ci_top.log build/signoff_ci_top_wrap.log; \
+# The function checks read the SRAM model from the release.
+ci-function: sram
+	signoff run $(SIGNOFF_PARTITION) --only $(CI_CHECKS) --out build/signoff/ci_partition -j $(CI_THREADS) > build/signoff_ci_partition.log 2>&1 & partition=$$!; \
+	signoff run $(SIGNOFF_TOP) --only $(CI_CHECKS) --out build/signoff/ci_top -j $(CI_THREADS) > build/signoff_ci_top.log 2>&1 & top=$$!; \
+	status=0; wait $$partition || status=1; wait $$top || status=1; \
+	cat build/signoff_ci_partition.log build/signoff_ci_top.log; \
 	exit $$status
 ci-tools-present: tools-present
 ci-sram: sram
@@ -203,8 +202,3 @@ clean:
 doc-pictures: build/tcs_top/picture/layout.png build/tcs_partition/picture/layout.png
 	convert build/tcs_top/picture/layout.png -resize 700x -colors 64 doc/layout.png
 	convert build/tcs_partition/picture/layout.png -resize 400x -colors 64 doc/partition.png
-
-# Release 1.3's change, which uses the rules above
-include eco/eco.mk
--include eco/checks.mk
--include scripts/wrap.mk

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.299, "target_ns": 7.299},
+    {"port": "core_clk", "period_ns": 6.25, "target_ns": 6.25},
     {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -1,7 +1,7 @@
 # tcs_partition, functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.299 [get_ports core_clk]
+create_clock -name core_clk -period 6.25 [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -41,7 +41,7 @@ set_input_delay {*}$core -min 0.0 $from_top
 
 # core_clk: histogram and packed cells to the pair merges
 set to_pairs [get_ports {hist_* packed_*}]
-set_output_delay {*}$core -max 3.5 $to_pairs
+set_output_delay {*}$core -max 4.3 $to_pairs
 set_output_delay {*}$core -min 0.0 $to_pairs
 
 # ring_clk: ring segment chain
@@ -53,12 +53,13 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 
 # Resets
 # Both resets are asserted asynchronously and released by a synchronizer in
-# their own domain, so the raw ports get a bound instead of a clock. The top
-# spends the rest of one core cycle bringing them here from its west edge.
+# their own domain, so the raw ports get a bound instead of a clock. Of the
+# 6.0 ns that one core cycle leaves after uncertainty, the top takes 4.5 ns
+# to bring them here from its west edge and the partition 1.5 ns.
 # load_active only holds off the ring reset of the shift stages, through the
 # same kind of synchronizer, and takes the same bound.
 set resets [get_ports {core_rst_n ring_rst_n load_active}]
-set_max_delay 3.5 -ignore_clock_latency -from $resets
+set_max_delay 1.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan: chains 0 to 2 on core_clk, chain 3 on ring_clk
@@ -81,5 +82,5 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[3]}]
 # qualified by the load flag from the top's ring_update synchronizer. The data
 # needs a bounded delay, not a phase, so we bound it to one core cycle and
 # drop the hold check.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

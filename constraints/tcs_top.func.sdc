@@ -1,7 +1,7 @@
 # tcs_top, functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.299 [get_ports core_clk]
+create_clock -name core_clk -period 6.25 [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -57,9 +57,11 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 # synchronizer in crossing control. One core cycle from the west pins to every
 # synchronizer keeps an update within the one-crossing uncertainty that the
 # interface allows, and lets the core domain see a ring reset within three
-# cycles. Hold is not checked on these paths.
+# cycles. Of the 6.0 ns that the cycle leaves after uncertainty, the top takes
+# 4.5 ns, to its own synchronizers and to the partitions' reset pins, and
+# each partition 1.5 ns behind its pins. Hold is not checked on these paths.
 set asynchronous [get_ports {core_rst_n ring_rst_n ring_update}]
-set_max_delay 7.299 -ignore_clock_latency -from $asynchronous
+set_max_delay 4.5 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
 # Scan: chains 4p to 4p+2 and 16 to 18 on core_clk, 4p+3 and 19 on ring_clk
@@ -87,7 +89,7 @@ set_output_delay {*}$ring -min 0.0 $ring_scan_out
 # released ring reset enters crossing control through its own synchronizer.
 # Both need a bounded delay, not a phase, so we bound them to one core cycle
 # and drop the hold check.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Crossing core_clk to ring_clk
@@ -95,5 +97,5 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # stages' ring reset, and the stages' own reset synchronizer releases it on
 # ring_clk. It needs a bounded delay, so that the hold-off ends within a core
 # cycle of the last copy, and no phase.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -5,6 +5,14 @@ own-checks: check-reset-x check-reset-x-selftest check-cutoff-latency check-cuto
 
 CHECKS ?= build/checks
 CHECK_TIMEOUT := 120
+
+# Core clock period from design.json
+# Every bench run gets it as +period_ns, because tcs_tb otherwise runs at its
+# own default of 7.299 ns. Without a core_clk entry the first recipe that
+# needs the period stops.
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "core_clk"])' design.json)
+PERIOD_PLUSARG = +period_ns=$(or $(CORE_PERIOD_NS),$(error design.json gives no period_ns for core_clk))
+
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
 	$(SRAM)/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -19,7 +27,7 @@ CHECK_BENCH ?= tb/tcs_model_pkg.sv tb/tcs_tb.sv
 define check_run
 	mkdir -p $(2)
 	printf '%s\n' -DFUNCTIONAL $(CHECK_MODELS) $(3) tests/$(1).sv > $(2)/files.f
-	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(2)/files.f --top $(1) > $(2)/sim.log 2>&1 || status=$$?; echo $$status > $(2)/status
+	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(2)/files.f --top $(1) $(PERIOD_PLUSARG) > $(2)/sim.log 2>&1 || status=$$?; echo $$status > $(2)/status
 endef
 
 # RTL copy with one case from tests/cases applied: $(1) folder, $(2) patch
@@ -86,7 +94,7 @@ PROBE_BENCH := -DTCS_INTERNAL_PROBES $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERIL
 
 # Probe run: $(1) folder, $(2) RTL files, $(3) test
 probe_run = mkdir -p $(1); printf '%s\n' -DFUNCTIONAL $(PROBE_BENCH) $(2) $(CHECK_BENCH) > $(1)/files.f; \
-	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/files.f --top tcs_tb +test=$(3) > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status
+	status=0; timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/files.f --top tcs_tb +test=$(3) $(PERIOD_PLUSARG) > $(1)/sim.log 2>&1 || status=$$?; echo $$status > $(1)/status
 
 .PHONY: check-probes check-probes-selftest
 own-checks: check-probes check-probes-selftest

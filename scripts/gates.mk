@@ -20,7 +20,7 @@ define gate_files
 endef
 
 # Gate run: $(1) folder, $(2) bench test
-gate_sim = timeout $(GATE_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/gates.f --top gate_activity_tb +test=$(2) \
+gate_sim = timeout $(GATE_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/gates.f --top gate_activity_tb +test=$(2) $(PERIOD_PLUSARG) \
 	> $(1)/$(2).log 2>&1 || echo "run ended with exit $$?" >> $(1)/$(2).log
 
 # Verdict of one run: $(1) log

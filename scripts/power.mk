@@ -39,7 +39,7 @@ define power_run
 	mkdir -p $(1)
 	for netlist in $(2) $(3); do test -s $$netlist || { echo "idle-power: FAIL, no netlist $$netlist"; exit 1; }; done
 	printf '%s\n' -DFUNCTIONAL $(POWER_MODELS) $(2) $(3) $(POWER_BENCH) > $(1)/bench.f
-	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/bench.f --top tcs_tb +test=workload > $(1)/bench.log 2>&1 \
+	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/bench.f --top tcs_tb +test=workload $(PERIOD_PLUSARG) > $(1)/bench.log 2>&1 \
 	  || { tail -5 $(1)/bench.log; echo "idle-power: FAIL, the workload run on the netlist ended with an error"; exit 1; }
 	grep -q "^BENCH PASS" $(1)/bench.log || $(if $(4),echo "idle-power: the workload run on the spoiled netlists did not pass and its window times are used as printed",$(call power_bench_failed,$(1)))
 	awk '$$1 == "FIGURE" && $$2 ~ /^(idle|busy)_(start|end)_ns$$/ { sub(/_ns$$/, "", $$2); print $$2 "=" $$3 }' $(1)/bench.log > $(1)/windows.sh
@@ -48,9 +48,9 @@ define power_run
 	cp $(1)/bench.f $(1)/power.f
 	echo tests/power_tb.sv >> $(1)/power.f
 	. $(1)/windows.sh; \
-	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/power.f --top power_tb \
+	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/power.f --top power_tb $(PERIOD_PLUSARG) \
 	  +window_start_ns=$$idle_start +window_end_ns=$$idle_end +vcd=$(1)/idle.vcd > $(1)/idle_sim.log 2>&1 & idle_job=$$!; \
-	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/power.f --top power_tb \
+	timeout $(POWER_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(1)/power.f --top power_tb $(PERIOD_PLUSARG) \
 	  +window_start_ns=$$busy_start +window_end_ns=$$busy_end +vcd=$(1)/busy.vcd > $(1)/busy_sim.log 2>&1 & busy_job=$$!; \
 	status=0; wait $$idle_job || status=1; wait $$busy_job || status=1; \
 	grep -q "^power_tb: dumped" $(1)/idle_sim.log && grep -q "^power_tb: dumped" $(1)/busy_sim.log || status=1; \

@@ -20,7 +20,7 @@ register-groups-sim: $(SRAM)/MANIFEST
 	rm -rf $(GROUPS)/sim
 	mkdir -p $(GROUPS)/sim
 	printf '%s\n' -DFUNCTIONAL $(CHECK_MODELS) $(rtl_tcs_top) tb/tcs_model_pkg.sv tb/tcs_tb.sv > $(GROUPS)/sim/bench.f
-	timeout $(GROUPS_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(GROUPS)/sim/bench.f --top tcs_tb +test=workload > $(GROUPS)/sim/bench.log 2>&1 \
+	timeout $(GROUPS_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(GROUPS)/sim/bench.f --top tcs_tb +test=workload $(PERIOD_PLUSARG) > $(GROUPS)/sim/bench.log 2>&1 \
 	  || { tail -5 $(GROUPS)/sim/bench.log; echo "register-groups: FAIL, the workload run ended with an error"; exit 1; }
 	grep -q "^BENCH PASS" $(GROUPS)/sim/bench.log || { tail -5 $(GROUPS)/sim/bench.log; echo "register-groups: FAIL, the workload run did not pass"; exit 1; }
 	awk '$$1 == "FIGURE" && $$2 ~ /^busy_(start|end)_ns$$/ { sub(/_ns$$/, "", $$2); print $$2 "=" $$3 }' $(GROUPS)/sim/bench.log > $(GROUPS)/sim/window.sh
@@ -30,7 +30,7 @@ register-groups-sim: $(SRAM)/MANIFEST
 	cp $(GROUPS)/sim/bench.f $(GROUPS)/sim/loads.f
 	printf '%s\n' +incdir+$(GROUPS)/sim tests/register_loads_tb.sv >> $(GROUPS)/sim/loads.f
 	. $(GROUPS)/sim/window.sh; \
-	timeout $(GROUPS_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(GROUPS)/sim/loads.f --top register_loads_tb +test=workload \
+	timeout $(GROUPS_SIM_TIMEOUT) $(SIM_RUN) $(SIM_THREAD_OPTIONS) -f $(GROUPS)/sim/loads.f --top register_loads_tb +test=workload $(PERIOD_PLUSARG) \
 	  +window_start_ns=$$busy_start +window_end_ns=$$busy_end > $(GROUPS)/sim/loads.log 2>&1 \
 	  || { tail -5 $(GROUPS)/sim/loads.log; echo "register-groups: FAIL, the counting run ended with an error"; exit 1; }; \
 	grep -q "^FIGURE busy_start_ns $$busy_start$$" $(GROUPS)/sim/loads.log \

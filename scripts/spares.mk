@@ -79,7 +79,7 @@ check-spares-selftest:
 # The check reads the changed layout with its change file, and compares
 # its spares with the base, on which mix and reach are judged. Spares left
 # and the reach to the clusters still complete are figures only.
-SPARE_CHANGE ?= eco/tcs_top.eco
+SPARE_CHANGE ?= tests/eco/tcs_top.eco
 SPARE_CHANGE_DEF ?= build/metal_eco/tcs_top/final/final.def
 SPARE_BASE_DEF ?= $(LAYOUT_BUILD)/tcs_top/final/final.def
 SPARE_CHANGE_DIR ?= build/metal_eco/tcs_top/spares

@@ -4,7 +4,6 @@
 module reset_x_tb;
 
   localparam int  RING_BITS = 964;
-  localparam real CORE_PERIOD = 7.299;
   localparam real RING_PERIOD = 50.0;
   localparam int  MIN_FRAMES = 20;
   localparam int  FRAME_WAIT_CYCLES = 600;
@@ -48,7 +47,16 @@ module reset_x_tb;
   );
 
   // Clocks
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // The core period comes from +period_ns, as in tcs_tb, so that the make
+  // rules set it from the design for every bench at once.
+  real core_period_ns = 6.25;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (core_period_ns <= 0.0)
+      $fatal(1, "reset_x_tb: +period_ns must be positive, got %0.3f", core_period_ns);
+    forever #(core_period_ns / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #3;

@@ -1,4 +1,4 @@
-include = "signoff/tcs_partition.toml"
+include = "signoff/tcs_partition_160.toml"
 
 # The base's final layout; make metal-eco-signoff sets it to the stage's base.
 [vars]

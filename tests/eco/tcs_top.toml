@@ -1,4 +1,4 @@
-include = "signoff/tcs_top.toml"
+include = "signoff/tcs_top_160.toml"
 
 # The base's final layout; make metal-eco-signoff sets it to the stage's base.
 [vars]

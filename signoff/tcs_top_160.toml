@@ -1,6 +1,28 @@
-# Checks of the top that the released layout and a metal-only change of it
-# share. The including file gives the design, the layout's folder ($layout),
-# the partition views ($partition_views) and the bench.
+# Release 1.4, the 160 MHz speed grade of the top
+include = ["signoff/tcs_top_160.limits.toml", "signoff/tcs_top.feed_points.toml"]
+design = "design.json"
+
+# The layout's folder and the partition's views; a metal-only change run
+# points them at its own result and its base.
+[vars]
+layout = "build/tcs_top/final"
+partition_views = "build/tcs_partition/views"
+
+[files]
+synth = "build/tcs_top/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Clock gate check as a second bench of the same core. It wraps the bench and
+# holds every gate on core_clk to the edges of its load condition, which the
+# ports can't show, so a mutant that only costs power in a gate or its enable
+# is caught here. One run for each bench run with enables, core resets and
+# loads.
+[[extra_bench]]
+top = "gate_activity_tb"
+files = ["tb/tcs_model_pkg.sv", "tb/tcs_tb.sv", "tests/gate_activity_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=enable", "+test=core_reset,load_idle", "+test=ring_update,load_gap"]
 
 # Scan ports in functional mode, which the specification's limits leave open
 [[timing.port]]

@@ -1,4 +1,5 @@
-include = "signoff/tcs_partition.limits.toml"
+# Release 1.4, the 160 MHz speed grade of the partition
+include = "signoff/tcs_partition_160.limits.toml"
 design = "designs/tcs_partition.json"
 
 # The layout's folder; a metal-only change run points it at its own result.
@@ -22,9 +23,9 @@ modes = ["func"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["hist_*", "packed_*"]      # to the pair merges
+name = ["hist_*", "packed_*"]      # to the pair merges, which take most of the cycle
 modes = ["func"]
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["ring_*"]

@@ -1,59 +1,0 @@
-{
-  "top": "tcs_top",
-  "files": [
-    "build/eco/src/rtl/tcs_clock_gate.sv",
-    "build/eco/src/rtl/tcs_sync.sv",
-    "build/eco/src/rtl/tcs_reset_sync.sv",
-    "build/eco/src/rtl/tcs_sram_64x64.sv",
-    "build/eco/src/rtl/tcs_ring_segment.sv",
-    "build/eco/src/rtl/tcs_link_input.sv",
-    "build/eco/src/rtl/tcs_cell_router.sv",
-    "build/eco/src/rtl/tcs_calibrator_lane.sv",
-    "build/eco/src/rtl/tcs_calibrator.sv",
-    "build/eco/src/rtl/tcs_histogram.sv",
-    "build/eco/src/rtl/tcs_buffer.sv",
-    "build/eco/src/rtl/tcs_selector.sv",
-    "build/eco/src/rtl/tcs_partition.sv",
-    "build/eco/src/rtl/tcs_crossing.sv",
-    "build/eco/src/rtl/tcs_pair.sv",
-    "build/eco/src/rtl/tcs_cutoff.sv",
-    "build/eco/src/rtl/tcs_frame.sv",
-    "build/eco/src/rtl/tcs_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 7.299, "target_ns": 7.299},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
-  ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {
-    "top": "tcs_tb",
-    "files": ["build/eco/src/tb/tcs_model_pkg.sv", "build/eco/src/tb/tcs_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=mixed",
-      "+test=core_reset,load_idle",
-      "+test=ring_reset,load_reset",
-      "+test=ring_update,load_gap",
-      "+test=lanes",
-      "+test=ties,vote",
-      "+test=sparse",
-      "+test=enable",
-      "+test=counter_reset",
-      "+test=short,gap",
-      "+test=buffer_fill"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/tcs_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "tcs_partition"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/tcs_top.func.sdc"]},
-  "goal": null,
-  "lineage": {"kind": "own", "documents": []}
-}
