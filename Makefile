@@ -94,6 +94,40 @@ equivalence: build/equivalence/tcs_partition/result.txt
 $(eval $(call content_stamp,build/equivalence/tcs_partition/inputs.sum,$(EQUIV_NETLIST_tcs_partition) $(rtl_tcs_partition) tools/equiv.sh $(SRAM)/MANIFEST))
 $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 
+# Reference of the function
+# Release 1.4 keeps release 1.3's function, which is release 1.2's RTL with
+# 1.3's wrap patch. The reference is built from those two commits, must equal
+# rtl/ file for file, and the partition's final netlist is proven against it.
+# The top's netlist is proven against rtl/ by the sign-off command.
+REFERENCE_RTL := 58083d3
+REFERENCE_PATCH := d0a922c:eco/crossing_wrap.patch
+REFERENCE := build/reference
+REFERENCE_CANDIDATE ?= rtl
+.PHONY: check-reference check-reference-selftest
+check-reference: build/tcs_partition/final/final.v
+	rm -rf $(REFERENCE)
+	mkdir -p $(REFERENCE)/tree
+	git archive $(REFERENCE_RTL) rtl | tar -x -C $(REFERENCE)/tree
+	git show $(REFERENCE_PATCH) | patch --no-backup-if-mismatch -p1 -d $(REFERENCE)/tree
+	diff -r $(REFERENCE)/tree/rtl $(REFERENCE_CANDIDATE) || { echo "check-reference: FAIL, $(REFERENCE_CANDIDATE) differs from the reference"; exit 1; }
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh tcs_partition build/tcs_partition/final/final.v $(REFERENCE)/equivalence $(TOOL_THREADS) \
+	  $(addprefix $(REFERENCE)/tree/,$(rtl_tcs_partition))
+	@echo "check-reference: PASS, rtl/ equals $(REFERENCE_RTL)'s RTL with $(REFERENCE_PATCH), and the partition's final netlist is equal to it"
+
+# The comparison must fail on a copy of rtl/ with one case applied.
+REFERENCE_CASE := tests/cases/lane_strobe_no_reset.patch
+check-reference-selftest: build/tcs_partition/final/final.v
+	rm -rf build/reference_selftest
+	mkdir -p build/reference_selftest
+	cp -r rtl build/reference_selftest/
+	patch --no-backup-if-mismatch -p1 -d build/reference_selftest < $(REFERENCE_CASE)
+	if $(MAKE) --no-print-directory check-reference REFERENCE=build/reference_selftest/reference \
+	    REFERENCE_CANDIDATE=build/reference_selftest/rtl > build/reference_selftest/check.log 2>&1; then \
+	  echo "$@: FAIL, the check passed $(REFERENCE_CASE)"; exit 1; \
+	fi
+	grep "^check-reference: FAIL, build/reference_selftest/rtl differs" build/reference_selftest/check.log
+	@echo "$@: PASS, the check failed on rtl/ with $(REFERENCE_CASE)"
+
 # Sign-off
 # The whole run rebuilds every level to GDS first. The top's feed points, the
 # outline and pins against release 1.2, and the floorplan and scan targets
@@ -119,6 +153,7 @@ signoff: synth
 	signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_top.log 2>&1 & top=$$!; \
 	wait $$partition || status=1; wait $$top || status=1; \
 	cat build/signoff_partition.log build/signoff_top.log; \
+	$(MAKE) check-reference check-reference-selftest || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
