@@ -10,7 +10,7 @@ GROUPS_LEVELS := partition top
 # Build folder of the sign-off run whose power is split: its sign-off reports
 # and the netlists of its final layouts
 GROUPS_RUN ?= build
-groups_signoff = $(GROUPS_RUN)/signoff/tcs_$(1)
+groups_signoff = $(GROUPS_RUN)/signoff/tcs_$(1)_160
 groups_netlist = $(GROUPS_RUN)/tcs_$(1)/final/final.v
 
 # The bench's own workload run gives the busy window, which the second run
