@@ -6,8 +6,9 @@ every 25 ns crossing, 16 front-end links bring 64 cells. We calibrate each
 cell, turn it into an 8-bit log code, find the cutoff bin that fills the output
 budget, and send the chosen cells in a 224-bit frame on up to seven 32-bit
 serializer lanes, exactly nine crossings after their inputs. The block is built
-on IHP SG13G2 with a 137 MHz core clock and a 20 MHz ring clock, as four
-instances of one hardened partition and a top level.
+on IHP SG13G2 with a 160 MHz core clock and a 20 MHz ring clock, as four
+instances of one hardened partition and a top level. Release 1.3, the
+137 MHz grade, is built from its own commit (see the README).
 
 The ports, the frame, the ring map and the outcome of every collision are
 given in the interface page. This page explains how the design produces them:
@@ -31,7 +32,7 @@ Levels, clocks and modes
      - instances ``u_partition_0`` to ``u_partition_3``
    * - Core clock
      - ``core_clk``
-     - 137 MHz, SDC period 7.299 ns
+     - 160 MHz, SDC period 6.25 ns
    * - Ring clock
      - ``ring_clk``
      - 20 MHz (50 ns), asynchronous to ``core_clk``
@@ -42,9 +43,11 @@ Levels, clocks and modes
      - ``shift``
      - every clock at 25 MHz (40 ns)
 
-The crossings (40 MHz) are not locked to the core clock, so a crossing lasts
-three or four core cycles, 3.425 on average. Every unit finishes a crossing's
-work in three cycles, and nothing assumes a four-cycle crossing.
+At 160 MHz every 25 ns crossing has four core cycles. The design does not
+count on it: the crossings (40 MHz) are not locked to the core clock, the
+137 MHz grade sees three or four cycles (3.425 on average), and the testbench
+runs both. Every unit finishes a crossing's work in three cycles, and nothing
+assumes a four-cycle crossing.
 
 Units
 -----
@@ -686,7 +689,7 @@ than after a sharp one. Release 1.0 had edges of 1.03 ns (an ``o21ai_1`` in the 
 search), 1.54 ns (a ``nor3_1`` on a path across a partition edge) and, before
 the top's last repair, 2.13 ns (a ``nor4_1``) on its worst paths.
 
-We take the data limit as about a tenth of the 7.299 ns core period. An edge of
+We took the data limit as about a tenth of the 137 MHz grade's 7.299 ns period, and keep it at 160 MHz. An edge of
 0.75 ns still costs time, but the cost stays bounded. A ``nand2_1`` driving
 39 fF at the slow corner takes 0.24 ns after a 0.1 ns input edge, 0.50 ns
 after 0.64 ns and 0.69 ns after 1.26 ns, and the setup time of an
@@ -818,18 +821,18 @@ margin.
      - ``core_clk``
      - 3.0 ns in
      - 2.6 ns outside, 0.4 ns for the port buffer and wire
-     - 4.05 ns to the link register
+     - 3.0 ns to the link register
    * - ``crossing_start``, ``crossing_index``, ``config_load``,
        ``datapath_enable``, ``cutoff_*``
      - ``core_clk``
      - 3.5 ns in
      - 3.5 ns from the top register
-     - 3.55 ns
+     - 2.5 ns
    * - ``hist_*``, ``packed_*``
      - ``core_clk``
-     - 3.5 ns out
-     - 3.5 ns to the pair merge registers
-     - 3.55 ns from the register
+     - 4.3 ns out
+     - 4.3 ns to the pair merge registers
+     - 1.7 ns from the register
    * - ``ring_in``, ``ring_shift``
      - ``ring_clk``
      - 30 ns in
@@ -844,28 +847,36 @@ margin.
      - chain's clock
      - 3.5 ns in and out
      - 1.0 ns outside, 2.5 ns for the wire from the east edge
-     - 3.55 ns
+     - 2.5 ns
    * - ``core_rst_n``, ``ring_rst_n``, ``load_active``
      -
-     - 3.5 ns to the synchronizers
-     - the rest of one core cycle from the west pins
+     - 1.5 ns to the synchronizers
+     - 4.5 ns from the west pins
      -
 
-The partition's share is the period less the budget and the 0.25 ns setup
-uncertainty.
+The partition's share is the 6.25 ns period less the budget and the 0.25 ns
+setup uncertainty. We split each path from the 137 MHz grade's layouts, timed
+at 6.25 ns before any change (the 1.4 timing record).
 
 The links enter the top on its south edge directly below the partition's own
 link pins. The top adds only a port buffer and about 25 um of wire, for which
-we allow 0.4 ns on top of the top's 2.6 ns, so the partition sees 3.0 ns.
+we allow 0.4 ns on top of the top's 2.6 ns, so the partition sees 3.0 ns. The
+worst link path took 0.77 ns inside the partition.
 
 Crossing control sits at the west end of the top strip, and
 ``crossing_start`` has to reach partition 3 at the east end, about 3.5 mm
-away, in the same cycle. We give the top 3.5 ns for the register and the
-buffered wire and leave the partition 3.55 ns. The enable and the cutoff
+away, in the same cycle. The register and the buffered wire took 3.06 ns of
+the top's 3.5 ns, and the partition 1.35 ns to its clock gates, whose clock
+arrives about 1 ns ahead of the registers' mean. The enable and the cutoff
 entries come from registers nearer the partitions and take the same budget.
+
 The histograms and packed lists go the other way, to the pair merges above the
-channels between partitions 0 and 1 and between 2 and 3. The top spends its
-3.5 ns on the wire and on the adders or the list merge before its register.
+channels between partitions 0 and 1 and between 2 and 3. Here the top does
+most of the work: the wire and the adders or the list merge before its
+register took 4.56 ns on the worst path, while the partition drives
+``packed_count`` 0.78 ns after its clock. The 137 MHz grade gave the top
+3.5 ns, which only held because the partition left most of its 3.55 ns
+unused. At 6.25 ns the top takes 4.3 ns and the partition keeps 1.7 ns.
 
 The ring runs straight from one partition's ``ring_out`` to the next one's
 ``ring_in``. For such a link the output budget of the sender and the input
@@ -889,10 +900,13 @@ chain to partition 0 crosses the whole die. A top budget of 1.0 ns leaves
 Both resets are asserted asynchronously and released by a synchronizer in
 their own domain, and ``ring_update`` is seen only through the synchronizer
 in crossing control. They have no clock at the ports, only a bound of one
-core cycle from the top's west pins to every synchronizer. The partition
-takes 3.5 ns of that from its own pins. One cycle keeps a ring update within
-the one-crossing uncertainty that the interface allows and lets the core
-domain see a ring reset within three cycles.
+core cycle from the top's west pins to every synchronizer. One cycle keeps a
+ring update within the one-crossing uncertainty that the interface allows and
+lets the core domain see a ring reset within three cycles. Of the 6.0 ns that
+the cycle leaves after uncertainty, the top takes 4.5 ns and the partition
+1.5 ns, and each level is bounded by its own share. On the 137 MHz grade's
+layouts the west pins reached partition 3's synchronizers in 2.23 ns, of which
+0.68 ns lay inside the partition.
 
 Floorplan
 ---------
