@@ -482,3 +482,68 @@ fixes; the rest are the findings on the 1.3 plan.
        base, and the changed layout's spares left and reach to a complete
        cluster are reported.
      - ``make check-spares-change`` and its failing cases
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4 adds a second speed grade: the core clock at 160 MHz
+(6.25 ns), four core cycles in every crossing, with release 1.3's function in
+``rtl/`` and the bench locked, in the outline, pins and TopMetal2 straps of
+the 1.2 top. Release 1.3 is built only from its own commit. The plan was read
+before it was built, against ordinary operation, limits, mode changes and the
+budgets. The 1.3 review raised nothing that blocks, and its open items stay
+in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The fixed outline leaves 0.6 points of utilization: a 6.25 ns
+       netlist that costs 5% more area puts the partition at 55.0%, outside
+       the 50 to 54% band.
+     - serious
+     - Each timing fix is chosen by its area, and the spares stay at
+       11,960.5 um2. The first 6.25 ns synthesis added 2,262 um2 of cells
+       over 1.2 and the floorplan stands at 53.7%, so no fix was needed.
+     - ``make check_floorplan LEVEL=tcs_partition`` on the first 6.25 ns
+       synthesis and in CI
+   * - The SRAM read and the selector compete for the one free edge of a
+       three-cycle crossing, and taking it twice puts every three-cycle
+       crossing at latency 10.
+     - serious
+     - No path takes the free edge. The partition meets 6.25 ns with the
+       1.2 RTL and pipeline, so the phases and the phase proof of the
+       specification stand as they are.
+     - latency of the locked workload (every frame of the three-cycle
+       stretch at 9), in the sign-off bench of both configurations
+   * - Two rows of the projected timing table are wrong.
+     - moderate
+     - The 1.2 layouts were timed by group at 6.25 ns before any change,
+       and that table replaces the projections. It also shows that the
+       SRAM read, not the selector, is the flat top's worst path.
+     - ``make timing-groups``, ``runs/timing-1.4.rst``
+   * - The reset budget split fails at the top: a partition share of
+       3.5 ns leaves the top 2.75 ns, against the 3.33 ns that its path
+       took in 1.0, and the top's SDC allowed a whole cycle.
+     - serious
+     - Split from the measured figures: 4.5 ns at the top and 1.5 ns in the
+       partition, each level bounded by its own share (specification,
+       Partition port budgets).
+     - both levels' sign-off, ``make check-flat-timing`` and the reset row
+       of ``make timing-groups``
+   * - Release 1.3's function lives in ``eco/``: against d0a922c's
+       ``rtl/`` every 1.4 netlist fails equivalence, ``make eco-source``
+       refuses the patched tree, and a 1.3 worktree that sees the lock
+       fails it.
+     - serious
+     - ``rtl/`` and ``tb/`` carry the patches, main drops ``eco/`` and the
+       1.x configurations and keeps the 137 MHz limits as locked, and 1.3
+       is built from its own commit in a worktree under ``build/``. The
+       reference for equivalence is 1.2's RTL with the wrap patch, which
+       ``rtl/`` must equal.
+     - ``make signoff-1.3`` from a clean clone, ``make check-reference``
+       and its failing case
