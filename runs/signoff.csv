@@ -22,6 +22,29 @@ tcs_partition,setup_slack_ns,0.958259
 tcs_partition,synth_cells,13788
 tcs_partition,timed_endpoints,12241
 tcs_partition,wire_length_um,865141
+tcs_partition_160,bench_busy_end_ns,70147
+tcs_partition_160,bench_busy_start_ns,51179
+tcs_partition_160,bench_cycles,11224
+tcs_partition_160,bench_frames_latency_9,920
+tcs_partition_160,bench_frames_latency_total,920
+tcs_partition_160,bench_idle_end_ns,50704
+tcs_partition_160,bench_idle_start_ns,48829
+tcs_partition_160,bench_latency_max_crossings,9
+tcs_partition_160,bench_latency_min_crossings,9
+tcs_partition_160,bench_throughput,64
+tcs_partition_160,cell_area_um2,281306
+tcs_partition_160,core_area_um2,740937
+tcs_partition_160,die_area_um2,761883
+tcs_partition_160,excepted_endpoints,986
+tcs_partition_160,exceptions,10
+tcs_partition_160,hold_slack_ns,0.102001
+tcs_partition_160,max_delays_ns,47.75
+tcs_partition_160,period_ns,6.25
+tcs_partition_160,power_mw,19.2009
+tcs_partition_160,setup_slack_ns,0.039531
+tcs_partition_160,synth_cells,13857
+tcs_partition_160,timed_endpoints,12241
+tcs_partition_160,wire_length_um,854950
 tcs_top,bench_busy_end_ns,73644
 tcs_top,bench_busy_start_ns,51479
 tcs_top,bench_cycles,10090
