@@ -131,11 +131,13 @@ check-reference-selftest: build/tcs_partition/final/final.v
 # Sign-off
 # The whole run rebuilds every level to GDS first. The top's feed points, the
 # outline and pins against release 1.2, and the floorplan and scan targets
-# are checked at both levels, then the sign-off command judges the partition
-# and the top side by side. A failure of one step does not stop the others,
-# so one run lists every open item.
+# are checked at both levels. The partition is signed off before the top,
+# because the top's DRC and LVS take the partition as a black box only once a
+# run has passed them on the same GDS. The own checks that need no sign-off
+# report run beside the top's sign-off. A failure of one step does not stop
+# the others, so one run lists every open item.
 .PHONY: signoff signoff-early signoff-1.3
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
 SIGNOFF_PARTITION := signoff/tcs_partition_160.toml
@@ -149,18 +151,18 @@ signoff: synth
 	$(MAKE) -k check-pins check-pins-selftest || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_partition || status=1; \
 	$(MAKE) -k check_floorplan check_floorplan_selftest LEVEL=tcs_top || status=1; \
-	signoff run $(SIGNOFF_PARTITION) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_partition.log 2>&1 & partition=$$!; \
+	signoff run $(SIGNOFF_PARTITION) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_OPTIONS) > build/signoff_top.log 2>&1 & top=$$!; \
-	wait $$partition || status=1; wait $$top || status=1; \
-	cat build/signoff_partition.log build/signoff_top.log; \
 	$(MAKE) check-reference check-reference-selftest || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-scan check-scan-selftest SCAN_STAGE=final || status=1; \
 	$(MAKE) check-idle-power check-idle-power-selftest POWER_STAGE=final || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) timing-groups || status=1; \
-	$(MAKE) check-transitions check-transitions-selftest || status=1; \
 	$(MAKE) check-spares check-spares-selftest spare-list || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff_top.log; \
+	$(MAKE) check-transitions check-transitions-selftest || status=1; \
 	$(MAKE) handoff handoff-check handoff-check-selftest handoff-views-selftest || status=1; \
 	exit $$status
 
