@@ -277,3 +277,33 @@ signoff``, as its RTL and bench are those of 1.2.
 CI on a clean clone of 0e6e8ac, with an empty home folder, passed 12 of 12 steps in 774 seconds on an otherwise
 idle machine; the function step took 622 s, with the mutants of the
 partition in 497 s and of the changed top in 619 s.
+
+Rebuilt from its own commit
+---------------------------
+
+Main now carries release 1.4, so release 1.3 is built only from d0a922c.
+``make signoff-1.3`` checks that commit out in a worktree under ``build/``,
+where no lock is visible, and runs its own ``make signoff`` there. It was run
+once on a clean clone of 89b1a3c with an empty home folder, as
+``make signoff-1.3 SIGNOFF_OPTIONS=--record``. It took 132 minutes, on a
+machine that 1.4's working runs were loading, and exited 0:
+
+::
+
+    check-base: PASS, tcs_partition and tcs_top DEF and GDS equal the base of runs/release-1.2.digests
+    SIGNOFF PASS tcs_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tcs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tcs_top_wrap: 30 passed; not applicable: lock, rebuilt, faults, record
+    masks: layers that differ: Metal1.drawing(8/0) Metal2.drawing(10/0) Via1.drawing(19/0) Via2.drawing(29/0) Metal3.drawing(30/0)
+    wrap-checks: PASS, every own check on build/metal_eco/tcs_top/final
+    check-wrap-netlist: PASS, +test=ring_reset,load_reset on build/metal_eco/tcs_top/final/final.v
+    check-wrap-selftest: PASS, the bench failed the 1.2 RTL at the wrap after crossing 3563
+    handoff-check: PASS, every port present and within the bounds
+
+The lock check is not applicable there, since the worktree sees no lock.
+The figures that the run recorded into the worktree's ``runs/signoff.csv``
+for ``tcs_partition``, ``tcs_top`` and ``tcs_top_wrap`` equal, line for
+line, those recorded from the release run above (commit c42807b). With
+``--record`` the record check writes rather than compares, so it is not
+applicable to the partition and the changed top; the base top, which that
+Makefile runs without ``--record``, passed it against d0a922c's records.
