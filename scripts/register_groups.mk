@@ -9,9 +9,14 @@ GROUPS_LEVELS := partition top
 
 # Build folder of the sign-off run whose power is split: its sign-off reports
 # and the netlists of its final layouts
+# (another grade's build names its configurations and changed layout)
 GROUPS_RUN ?= build
-groups_signoff = $(GROUPS_RUN)/signoff/tcs_$(1)_160
-groups_netlist = $(GROUPS_RUN)/tcs_$(1)/final/final.v
+GROUPS_CONFIG_partition ?= tcs_partition_160
+GROUPS_CONFIG_top ?= tcs_top_160
+GROUPS_LAYOUT_partition ?= $(GROUPS_RUN)/tcs_partition/final
+GROUPS_LAYOUT_top ?= $(GROUPS_RUN)/tcs_top/final
+groups_signoff = $(GROUPS_RUN)/signoff/$(GROUPS_CONFIG_$(1))
+groups_netlist = $(GROUPS_LAYOUT_$(1))/final.v
 
 # The bench's own workload run gives the busy window, which the second run
 # counts in. Both are seeded the same, so the window repeats, and the

@@ -277,6 +277,11 @@ def read_clock_roots(path):
         cell, instance, body = found.group(1), net_name(found.group(2)), found.group(3)
         pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
         if GATE_CELL.match(cell):
+            if not pins.get("GCLK"):
+                # Spare clock gates drive nothing
+                if not instance.startswith("spare_"):
+                    raise GroupError(f"{path}: clock gate {instance} drives no clock")
+                continue
             driver[pins["GCLK"]] = ("gate", instance)
         elif CLOCK_BUFFER.match(instance):
             output = pins.get("X", pins.get("Y"))
@@ -370,9 +375,14 @@ def make_table(arguments):
     kinds = defaultdict(float)
     errors = []
     unmatched = defaultdict(list)
+    spares = defaultdict(float)
     for name, cell, power in read_power(arguments.power):
         kind = cell_kind(name, cell)
         kinds[kind] += power
+        # Spare cells are counted apart, since no group or branch owns them
+        if name.startswith("spare_") or "/spare_" in name:
+            spares[kind] += power
+            continue
         if kind in ("gate", "clock buffer"):
             if name not in roots:
                 errors.append(f"clock cell {name} is not in the netlist")
@@ -433,8 +443,11 @@ def make_table(arguments):
         edges = edges_of(branch if branch in counts["ports"] else branch + ".u_gate", counts)
         table.append([f"clock tree, {branch} branch", f"({cells} cells)", "", "", "",
                       f"{edges / crossings:.2f}", f"{power:.3f}", f"{100 * power / cell_power:.1f}"])
-    table.append(["combinational cells", "", "", "", "", "", f"{kinds['combinational']:.3f}",
-                  f"{100 * kinds['combinational'] / cell_power:.1f}"])
+    combinational = kinds["combinational"] - spares["combinational"]
+    table.append(["combinational cells", "", "", "", "", "", f"{combinational:.3f}",
+                  f"{100 * combinational / cell_power:.1f}"])
+    spare_power = sum(spares.values())
+    table.append(["spare cells", "", "", "", "", "", f"{spare_power:.3f}", f"{100 * spare_power / cell_power:.1f}"])
     macro_name = "partitions (their own power)" if arguments.level == "top" else "SRAMs"
     table.append([macro_name, "", "", "", "", "", f"{figures['macro_power_mw']:.3f}", ""])
     total = kinds["flop"] + kinds["gate"] + kinds["clock buffer"] + kinds["combinational"] + figures["macro_power_mw"]
@@ -581,7 +594,7 @@ def group_flops(registers, level, instances, path):
     for register in registers:
         register["flops"] = 0
     for name, instance in instances.items():
-        if not FLOP_CELL.match(instance["cell"]):
+        if not FLOP_CELL.match(instance["cell"]) or name.startswith("spare_"):
             continue
         register_name = flop_register(name)
         owners = [register for register in registers
