@@ -61,7 +61,7 @@ ECO_CASES_DIR ?= tests/cases
 ECO_SELFTEST_DIR ?= build/metal_eco/selftest
 eco_case_not_spare := is neither a spare nor in the netlist's logic
 eco_case_input_open := spare_c00_inv_0/A is left open
-eco_case_two_drivers := net _08013_ has 2 drivers after the change
+eco_case_two_drivers := net _08111_ has 2 drivers after the change
 
 metal-eco-selftest:
 	@mkdir -p $(ECO_SELFTEST_DIR)

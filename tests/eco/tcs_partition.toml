@@ -1,4 +1,5 @@
 include = "signoff/tcs_partition_160.toml"
+name = "tcs_partition_160"
 
 # The base's final layout; make metal-eco-signoff sets it to the stage's base.
 [vars]
