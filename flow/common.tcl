@@ -352,16 +352,25 @@ proc slew_figures {{suffix ""}} {
 # at about half the capacitance of the routed wire, so a buf_2 there reached
 # 0.305 ns against the limit of 0.25. The driver of each such net moves up
 # one size in its family, in up to three rounds. A driver that is already the
-# largest gets one buf_16 halfway to the loads over the margin, which then
+# largest gets a buf_16 halfway to the loads over the margin, which then
 # drives those loads: in release 1.1 a buf_16 fed five tree buffers over
-# 1.76 mm of the top's strip, and its far end read 0.283 ns at sign-off. A
-# clock gate, which comes in one size, gets a buf_8 beside it that drives
-# its net. A net is split once a call, and a split's own buffer is not split
-# again, since the new nets carry no parasitics until the next extraction.
-# Returns the number of swaps and splits.
+# 1.76 mm of the top's strip, and its far end read 0.283 ns at sign-off.
+# The loads are grouped by the side of the driver on which they lie (east,
+# west, north or south, by the larger offset), and each side gets a buffer
+# of its own: in release 1.4 one buffer halfway to loads 1.26 mm east and
+# 0.96 mm west of the driver stood beside the driver and left a 2.2 mm net,
+# whose east end read 0.279 ns at sign-off. A clock gate, which comes in one
+# size, gets a buf_8 beside it that drives its net. A net is split once a
+# call, and a buffer that this call added is not split, since its net carries
+# no parasitics until the next extraction; a split of an earlier stage may be
+# split again. Returns the number of swaps and splits.
 proc repair_clock_slew {margin} {
   set swaps 0
   set split {}
+  set earlier_splits {}
+  foreach cell [get_cells -quiet *_split*] {
+    lappend earlier_splits [get_full_name $cell]
+  }
   for {set round 0} {$round < 3} {incr round} {
     set drivers {}
     set loads {}
@@ -412,28 +421,47 @@ proc repair_clock_slew {margin} {
         incr changed
         continue
       }
-      if {[string match *_split* $inst] || $inst in $split || ![dict exists $loads $inst]} {
+      if {([string match *_split* $inst] && $inst ni $earlier_splits) || $inst in $split || ![dict exists $loads $inst]} {
         puts "clock slew: $inst ($master at $slew ns) cannot grow"
         continue
       }
-      set pins [dict get $loads $inst]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach name $pins {
-        set box [[[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      }
-      set count [llength $pins]
       set box [[[block] findInst $inst] getBBox]
-      set x [expr {(($sum_x / $count) + ([$box xMin] + [$box xMax]) / 2.0) / 2.0}]
-      set y [expr {(($sum_y / $count) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0}]
-      set location [list [microns $x] [microns $y]]
-      insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_16 -location $location \
-        -buffer_name ${inst}_split -net_name ${inst}_split
-      puts "clock slew: $inst ($master at $slew ns) split, buf_16 at $location before $count loads"
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set sides {}
+      foreach name [dict get $loads $inst] {
+        set box [[[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set dx [expr {$x - $driver_x}]
+        set dy [expr {$y - $driver_y}]
+        if {abs($dx) >= abs($dy)} {
+          set side [expr {$dx >= 0 ? "east" : "west"}]
+        } else {
+          set side [expr {$dy >= 0 ? "north" : "south"}]
+        }
+        dict lappend sides $side [list $name $x $y]
+      }
+      dict for {side entries} $sides {
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $entries {
+          lassign $entry name x y
+          lappend pins $name
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $pins]
+        set x [expr {(($sum_x / $count) + $driver_x) / 2.0}]
+        set y [expr {(($sum_y / $count) + $driver_y) / 2.0}]
+        set location [list [microns $x] [microns $y]]
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_16 -location $location \
+          -buffer_name ${inst}_split -net_name ${inst}_split
+        puts "clock slew: $inst ($master at $slew ns) split, buf_16 at $location before $count loads to the $side"
+        incr swaps
+      }
       lappend split $inst
-      incr swaps
       incr changed
     }
     if {$changed == 0} {
