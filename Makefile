@@ -166,6 +166,19 @@ signoff: synth
 	$(MAKE) handoff handoff-check handoff-check-selftest handoff-views-selftest || status=1; \
 	exit $$status
 
+# Release bars: the sign-off command's release run of both configurations,
+# each into a folder of its own, on the layouts and sign-off runs that make
+# signoff left. Both run even when the first fails.
+.PHONY: signoff-release
+SIGNOFF_RELEASE := build/signoff/release
+signoff-release:
+	status=0; \
+	signoff run $(SIGNOFF_PARTITION) --release --out $(SIGNOFF_RELEASE)_partition_160 -j $(SIGNOFF_THREADS) > build/signoff_release_partition.log 2>&1 & partition=$$!; \
+	signoff run $(SIGNOFF_TOP) --release --out $(SIGNOFF_RELEASE)_top_160 -j $(SIGNOFF_TOP_THREADS) > build/signoff_release_top.log 2>&1 & top=$$!; \
+	wait $$partition || status=1; wait $$top || status=1; \
+	tail -1 build/signoff_release_partition.log build/signoff_release_top.log; \
+	exit $$status
+
 # Release 1.3, the 137 MHz grade, is built only from its own commit, in a
 # worktree under build/ where no lock is visible. Its own make signoff runs
 # there with the options given.

@@ -71,3 +71,14 @@ register-groups-selftest:
 	grep -q "register u_router.slot_words of group slots .* matches no flop" $(GROUPS)/selftest/no_flops.log
 	grep -q "flops of u_router.slots match no group" $(GROUPS)/selftest/slots_left_out.log
 	@echo "register-groups-selftest: PASS, the table failed on $(GROUPS_CASE_EXTRA) and $(GROUPS_CASE_MISSING)"
+
+# Each level's table beside another grade's or release's, which an earlier
+# register-groups run wrote into GROUPS_BESIDE (with its own GROUPS).
+GROUPS_BESIDE ?=
+GROUPS_BESIDE_LABEL ?= 1.3
+GROUPS_LABEL ?= 1.4
+.PHONY: register-groups-compare
+register-groups-compare:
+	test -n "$(GROUPS_BESIDE)" || { echo "register-groups-compare: FAIL, GROUPS_BESIDE names no earlier table folder"; exit 1; }
+	$(foreach level,$(GROUPS_LEVELS),python3 scripts/register_groups_compare.py --before $(GROUPS_BESIDE)/$(level).rst --after $(GROUPS)/$(level).rst \
+	  --before-label $(GROUPS_BESIDE_LABEL) --after-label $(GROUPS_LABEL) --title "$(level), power by register group" --out $(GROUPS)/$(level)_compare.rst &&) true
