@@ -88,6 +88,20 @@ def main():
         lines.append(f"   * - {cells[0]}")
         lines.extend(f"     - {cell}".rstrip() for cell in cells[1:])
 
+    # A top's table holds the partitions' own power as a row. The top's own
+    # cells are the total less that row, on each side.
+    partitions = "partitions (their own power)"
+    if partitions in before and partitions in after and "total" in before and "total" in after:
+        try:
+            old_own = float(before["total"][before_power]) - float(before[partitions][before_power])
+            new_own = float(after["total"][after_power]) - float(after[partitions][after_power])
+        except ValueError as error:
+            print(f"register-groups-compare: FAIL, total or partitions row: {error}")
+            return 1
+        ratio = f"{new_own / old_own:.2f}" if old_own > 0 else "-"
+        lines.append("   * - total of the top's own cells")
+        lines.extend(f"     - {cell}".rstrip() for cell in ["", "", f"{old_own:.3f}", f"{new_own:.3f}", ratio])
+
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     only = sorted(set(before) ^ set(after))
