@@ -68,6 +68,29 @@ tcs_top,setup_slack_ns,1.33997
 tcs_top,synth_cells,12536
 tcs_top,timed_endpoints,14688
 tcs_top,wire_length_um,1.89241e+06
+tcs_top_160,bench_busy_end_ns,70147
+tcs_top_160,bench_busy_start_ns,51179
+tcs_top_160,bench_cycles,11224
+tcs_top_160,bench_frames_latency_9,920
+tcs_top_160,bench_frames_latency_total,920
+tcs_top_160,bench_idle_end_ns,50704
+tcs_top_160,bench_idle_start_ns,48829
+tcs_top_160,bench_latency_max_crossings,9
+tcs_top_160,bench_latency_min_crossings,9
+tcs_top_160,bench_throughput,64
+tcs_top_160,cell_area_um2,327274
+tcs_top_160,core_area_um2,3.86652e+06
+tcs_top_160,die_area_um2,3.89009e+06
+tcs_top_160,excepted_endpoints,72
+tcs_top_160,exceptions,12
+tcs_top_160,hold_slack_ns,0.102889
+tcs_top_160,max_delays_ns,50.75
+tcs_top_160,period_ns,6.25
+tcs_top_160,power_mw,91.9555
+tcs_top_160,setup_slack_ns,0.513662
+tcs_top_160,synth_cells,12491
+tcs_top_160,timed_endpoints,14688
+tcs_top_160,wire_length_um,2.0902e+06
 tcs_top_wrap,bench_busy_end_ns,73644
 tcs_top_wrap,bench_busy_start_ns,51479
 tcs_top_wrap,bench_cycles,10090
