@@ -8,6 +8,10 @@ ECO_CHANGE ?= tests/eco/$(LEVEL).eco
 ECO_DIR ?= build/metal_eco/$(LEVEL)
 ECO_THREADS ?= 4
 ECO_LAYERS ?= Metal2-Metal3
+# The trial's sign-off configuration carries the grade's name in its file
+# name too, since the lock check pairs a configuration with the locked
+# limits of its file's name.
+ECO_CONFIG ?= tests/eco/$(LEVEL)_160.toml
 
 # The top's base reads the partition views and SRAM release that were built
 # beside it, where there are any.
@@ -36,7 +40,7 @@ metal-eco-signoff:
 	@for file in $(ECO_DIR)/final/final.def $(ECO_DIR)/final/final.gds $(ECO_BASE)/final/final.def; do \
 	  test -f $$file || { echo "metal-eco-signoff: $$file is missing"; exit 1; }; \
 	done
-	signoff run tests/eco/$(LEVEL).toml -D layout=$(ECO_DIR)/final -D eco_base=$(ECO_BASE)/final \
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_DIR)/final -D eco_base=$(ECO_BASE)/final \
 		$(if $(filter tcs_top,$(LEVEL)),-D partition_views=$(ECO_PARTITION_VIEWS)) \
 		-j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out build/signoff/metal_eco_$(LEVEL)
 
