@@ -176,7 +176,7 @@ signoff-release:
 	signoff run $(SIGNOFF_PARTITION) --release --out $(SIGNOFF_RELEASE)_partition_160 -j $(SIGNOFF_THREADS) > build/signoff_release_partition.log 2>&1 & partition=$$!; \
 	signoff run $(SIGNOFF_TOP) --release --out $(SIGNOFF_RELEASE)_top_160 -j $(SIGNOFF_TOP_THREADS) > build/signoff_release_top.log 2>&1 & top=$$!; \
 	wait $$partition || status=1; wait $$top || status=1; \
-	tail -1 build/signoff_release_partition.log build/signoff_release_top.log; \
+	tail -n 1 build/signoff_release_partition.log build/signoff_release_top.log; \
 	exit $$status
 
 # Release 1.3, the 137 MHz grade, is built only from its own commit, in a
