@@ -741,11 +741,16 @@ worst clock net missed that target because its driver was already the
 largest buffer (``buf_16``) and its five loads spread over 1.76 mm. From
 1.2 on, a clock driver over the target that is already the largest of its
 family gets one more ``buf_16`` halfway to the loads over the target, which
-then drives them. A net is split once in each repair, and a split's own
-buffer is not split again, since the new nets carry no parasitics until the
-next extraction; a first try that put the new buffer at the loads
-themselves left the long wire in front of it and split it again round
-after round. Bounding the distance between the tree's cells instead
+then drives them. From 1.4 the loads are grouped by the side of the driver
+on which they lie (east, west, north or south, by the larger offset), and
+each side gets its own ``buf_16`` halfway to its loads: on the first 1.4
+top, one buffer for loads 1.26 mm east and 0.96 mm west of the driver stood
+beside it and left a 2.2 mm net whose east end read 0.279 ns on sign-off's
+extraction. A net is split once in each repair, and a buffer that the
+repair itself added is not split in the same call, since its net carries no
+parasitics until the next extraction; a split of an earlier stage may be
+split again. A first try that put the new buffer at the loads themselves
+left the long wire in front of it and split it again round after round. Bounding the distance between the tree's cells instead
 (``-distance_between_buffers 400``) was tried on the 1.2 top: the builder
 could not keep the bound across the partitions, the setup slack fell from
 1.606 to 1.025 ns, and a ``buf_16`` was still stuck at 0.253 ns.
