@@ -6,8 +6,16 @@ holds four placed instances of the hardened partition ``tcs_partition`` and
 the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
-Figures measured in sign-off come from the release run of release 1.3, on
-commit d0a922c, unless they name another release.
+Figures measured in sign-off come from the release run of release 1.4, on
+commit 3b83845, unless they name another release.
+
+Release 1.4 is a second speed grade: the core clock runs at 160 MHz
+(6.25 ns), four core cycles in every 25 ns crossing, with release 1.3's
+function. Its outline, pin places, TopMetal2 straps, ports, modes and the
+budgets outside the block are those of 1.2 and 1.3, so it drops in where
+1.3 sits; the budgets inside the block and the reset bounds were derived
+again for the shorter period. Release 1.3, at 137 MHz, is built from its own
+commit (``make signoff-1.3``), and its figures are in its own records.
 
 Release 1.3 changes the top's metal only: the crossing number wraps at
 3563 (see Release 1.3 change below). The outline, pins, straps, ports,
@@ -34,13 +42,13 @@ Views
 -----
 
 The views are built from the committed sources and the installed PDK, and
-none of them is committed. ``make signoff`` routes both levels to GDS,
-makes release 1.3's change on the top, runs the sign-off command on each,
-and ends with ``make wrap-handoff``, which collects the views below in
-``build/handoff_wrap`` from the partition's and the changed top's final
-layouts and the sign-off runs' parasitics (``make handoff`` does the same
-for the base top into ``build/handoff``), together with a manifest that gives the checksum of every
-file, the commit and the runs. ``make handoff-check`` then loads the views as
+none of them is committed. ``make signoff`` routes both levels to GDS, runs
+the sign-off command on each, and ends with ``make handoff``, which collects
+the views below in ``build/handoff`` from the final layouts of both levels
+and the sign-off runs' parasitics, together with a manifest that gives the
+checksum of every file, the commit and the runs. Release 1.3's set is built
+the same way by its own commit, into its worktree's ``build/handoff_wrap``.
+``make handoff-check`` then loads the views as
 a chip would (the abstract and one corner's timing view under a wrapper, with
 the hand-off SDC of the mode). It compares every port's slack in the
 functional views with the routed top's, and in the shift-mode views with a
@@ -103,20 +111,20 @@ arcs. A top view built on them reads 2.90 ns too much recovery slack on
 
 In functional mode ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are
 bounded inside the block by a maximum delay that leaves out clock latency,
-which a Liberty arc cannot express, so the views read 0.78 to 2.42 ns more slack on them
-than the routed top. Take the routed top's figures for these three. An
-output's delay in the stand-alone SDC loses the common clock path credit
-that the block's own reference register gets, so the views read up to
-0.23 ns less setup slack on outputs
-than the routed top, which errs on the safe side. The functional-mode
-figures in this paragraph were measured on release 1.1.
+which a Liberty arc cannot express, so the views read 0.91 to 2.33 ns more
+slack on them than the routed top. Take the routed top's figures for these
+three. An output's delay in the stand-alone SDC loses the common clock path
+credit that the block's own reference register gets, so the views read up
+to 0.15 ns less setup slack on the lane outputs and up to 0.29 ns less on
+``scan_out`` than the routed top, which errs on the safe side. The figures
+in this paragraph were measured on release 1.4.
 
 The shift-mode views are compared with the flat design, both under the
 stand-alone shift SDC: the routed netlists of both levels with the hand-off
 SPEF of the corner, the partition in all four instances. No timing view of
 either level is read there. A view slack may lie at most 0.25 ns (setup,
 slow) or 0.05 ns (hold, fast) above or below the flat one, the uncertainty
-that the SDC keeps on every port path. The release run of 1.2 compared them
+that the SDC keeps on every port path. The release run of 1.4 compared them
 as follows:
 
 .. list-table::
@@ -127,20 +135,20 @@ as follows:
      - Flat design
      - Largest difference (views less flat)
    * - Setup at slow, worst port
-     - 18.317 ns (``ring_out``)
-     - 18.317 ns
-     - +0.057 ns (``scan_out``), -0.052 ns (``scan_in``)
+     - 18.175 ns (``ring_out``, ``ring_rst_n``)
+     - 18.181 ns
+     - +0.102 ns (``ring_shift``), -0.051 ns (``scan_in``)
    * - Hold at fast, worst port
-     - 0.022 ns (``lane_data``)
-     - 0.021 ns
+     - 0.070 ns (``lane_data``)
+     - 0.069 ns
      - +0.036 ns (``scan_out``), -0.022 ns (``scan_in``)
    * - ``core_rst_n``, recovery at slow and removal at fast
-     - 22.667 and 0.253 ns
-     - 22.623 and 0.251 ns
-     - +0.043 and +0.002 ns
+     - 21.500 and 0.227 ns
+     - 21.480 and 0.229 ns
+     - +0.020 and -0.002 ns
 
 ``ring_update`` is bound in shift mode only by the 40 ns maximum delay to the
-core clock, without clock latency, so the views read 2.32 ns more setup slack on it than the flat design (27.29 ns). Take the flat figure there. The shift-mode views have no typical
+core clock, without clock latency, so the views read 2.33 ns more setup slack on it than the flat design (27.28 ns). Take the flat figure there. The shift-mode views have no typical
 corner.
 
 Outline and pins
@@ -267,29 +275,31 @@ the feed points comes on top.
      - Power
    * - ``tcs_top``, from the strap ends to the partition straps and the strip
      - 1.0%
-     - 0.175%
-     - 0.167%
-     - 77.65 mW
+     - 0.220%
+     - 0.219%
+     - 91.96 mW
    * - ``tcs_partition``, from its TopMetal1 straps to the cells and SRAMs
      - 2.0%
-     - 0.043%
-     - 0.066%
-     - 16.37 mW
+     - 0.048%
+     - 0.075%
+     - 19.20 mW
 
-The figures come from the release run of 1.2 at the typical corner, over the
-workload's full-load stretch; ``runs/ir.rst`` gives the worst points of
-earlier releases. Added up, the levels drop at most 0.218% on VDD and
-0.233% on VSS (0.236% and 0.247% in 1.1). The sign-off limits of release 1.1
-hold full-load power to 18.9 mW a partition and 94.0 mW for the block, SRAMs
-included, which is a fifth of release 1.0's standard-cell power below its
-21.96 and 110.80 mW.
+The figures come from the release run of 1.4 at the typical corner, over the
+workload's full-load stretch, which at 160 MHz carries up to a third more
+crossings per second than the 25 ns crossing allows (``runs/power-1.4.rst``);
+``runs/ir.rst`` gives the worst points of earlier releases. Added up, the
+levels drop at most 0.268% on VDD and 0.294% on VSS (0.218% and 0.233% in
+1.3). The sign-off limits of release 1.4 hold full-load power to 22.0 mW a
+partition and 109.7 mW for the block, SRAMs included, which are release
+1.1's 18.9 and 94.0 mW scaled by 160/137; those of 1.1 were a fifth of
+release 1.0's standard-cell power below its 21.96 and 110.80 mW.
 
 A flat DRC of release 1.0's block with the kit's deck reported 12,288
 ``metal1_pin_Offgrid`` markers inside the 12 SRAMs, and a flat DRC of the
 chip will report them too. They come from one Metal1 pin shape of the kit's
 SRAM cell ``RM_IHPSG13_1P_BLDRV``, which lies 1 nm off the 5 nm grid and is
 placed 256 times in each macro. The GDS of the macro is the kit's own,
-unchanged. Releases 1.1 and 1.2 hold the same 12 macros, and no flat DRC of
+unchanged. Releases 1.1 to 1.4 hold the same 12 macros, and no flat DRC of
 their blocks has been run. The block's sign-off reads the SRAMs as black boxes
 (0 markers at both levels in the release run).
 
@@ -304,7 +314,8 @@ Clocks
      - Shift mode
      - Relation
    * - ``core_clk``
-     - 137 MHz (7.299 ns)
+     - 160 MHz (6.25 ns) in release 1.4, 137 MHz (7.299 ns) in
+       release 1.3
      - 25 MHz (40 ns)
      -
    * - ``ring_clk``
@@ -313,7 +324,8 @@ Clocks
      - asynchronous to ``core_clk``
 
 Each clock has its own tree in every partition and in the top. Over the flat
-top at the slow corner, ``core_clk`` reaches its registers 2.33 to 2.80 ns after the port. Every port budget counts
+top at the slow corner, ``core_clk`` reaches its registers 2.14 to 2.66 ns after the port
+(release 1.4). Every port budget counts
 from the tree's arrival at a register near its mean, and the hand-off SDC
 writes that arrival into each delay as a number.
 
@@ -347,7 +359,8 @@ Port timing
    * - ``core_rst_n``, ``ring_rst_n``, ``ring_update``
      - func
      - none, asynchronous. The block bounds its own path from each pin to
-       the synchronizers to one core cycle
+       the synchronizers to 4.5 ns at the top and 1.5 ns in a partition
+       (release 1.3: one core cycle)
    * - ``scan_in``, ``scan_out``
      - func
      - 1.0 ns on the chain's clock, although they carry nothing
@@ -402,7 +415,7 @@ with ``ring_shift`` high, stage 963 first) and pulses ``ring_update``. The
 ring map is given in the Interface document, under Register ring. To start
 with seven lanes, for example, stages 963 to 961 hold 7 and stage 960 holds 1.
 
-The load is done within 18 core cycles (131 ns) of ``ring_update`` rising at
+The load is done within 18 core cycles (112.5 ns at 160 MHz, 131 ns at 137 MHz) of ``ring_update`` rising at
 the port, whether strobes come or not. The controller must not shift in the
 four ``ring_clk`` cycles (200 ns) that follow the edge which raises
 ``ring_update``. A shift inside that wait can leave partly shifted values in
@@ -416,7 +429,7 @@ one ring update, and the links carry idle words while both clocks keep
 running. The lanes carry zeros with ``lane_strobe`` low from the first lane
 load after the update is taken, and the datapath clock gates close one
 crossing later. The limit is 15% of full-load power for the standard cells,
-clock trees included. Our own check measured 3.43% on the final netlists with extracted parasitics, with all-zero
+clock trees included. Our own check measured 3.22% on the final netlists of release 1.4 with extracted parasitics, with all-zero
 link words in the idle window. An update that sets the enable again starts
 the datapath, and the first frame leaves nine crossings after the first
 crossing taken.
@@ -598,7 +611,31 @@ instances, since the block holds one partition layout. ``make metal-eco``
 builds such a change from a routed base and a change file that names the
 spares and the connections to cut and make, and ``make metal-eco-signoff``
 runs the level's sign-off with a frozen check against the base
-(``runs/release-1.2.rst`` records the trial at both levels).
+(``runs/release-1.2.rst`` records the trial at both levels on 1.2, and
+``runs/release-1.4.rst`` on the 1.4 layouts). Release 1.4 carries the same
+spare plan at both levels, with no spare used.
+
+Release 1.4 grade
+-----------------
+
+Release 1.4 is a new layout of both levels from the same RTL as 1.3, so
+every mask is new. For the chip it differs from 1.3 only in these points:
+
+* ``core_clk`` runs at 6.25 ns in functional mode; ``ring_clk`` and the
+  shift-mode clocks are unchanged. The timing views and the stand-alone
+  functional SDC of the hand-off set are written at 6.25 ns.
+* The budgets outside the block (Port timing above) and the ports, pin
+  places, die area and TopMetal2 straps are those of 1.2 and 1.3, so the
+  abstract has the same pins and supply shapes, and the chip's feed points
+  stay where they were. The project's pin check holds both levels to lists
+  generated from 1.2's release layouts.
+* Inside the block, the resets are bounded to 4.5 ns at the top and 1.5 ns
+  in a partition, where 1.3 allowed one 7.299 ns cycle.
+* Full-load power is about 1.18 times 1.3's on the same workload, whose
+  traffic per core cycle puts up to a third more crossings per second
+  through the block than the 25 ns crossing allows. At the real crossing
+  rate the datapath's share would be lower; that has not been measured
+  (``runs/power-1.4.rst``).
 
 Release 1.3 change
 ------------------

@@ -25,7 +25,8 @@ lane ``j`` occupies ``lane_data[32*j+31:32*j]``.
      - in
      - 1
      -
-     - core clock, 137 MHz (7.299 ns)
+     - core clock, 160 MHz (6.25 ns) in release 1.4, 137 MHz (7.299 ns)
+       in release 1.3
    * - ``core_rst_n``
      - in
      - 1
@@ -351,7 +352,7 @@ loaded without a crossing at edge ``e + 12``, and every crossing whose strobe
 is sampled at ``e + 12`` or later runs on it. The crossings before it have left
 every unit that reads the configuration by then. In both cases the last unit
 reads the ring 15 core cycles after ``e``, so every load is done within 18 core
-cycles (131 ns) of the moment ``ring_update`` rises at the port, whether
+cycles (112.5 ns at 160 MHz, 131 ns at 137 MHz) of the moment ``ring_update`` rises at the port, whether
 strobes come or not. With the 25 ns input budget added, the ring must not shift
 in the four ``ring_clk`` cycles (200 ns) that follow the edge which raises
 ``ring_update``. A shift inside that wait can put partly shifted values into
