@@ -202,3 +202,41 @@ extraction:
 The margin is small, and the sign-off extraction gives +0.040 ns. Clocking
 the macros earlier, from a branch of their own, is the next step if a
 later change costs the path time; the SRAM inputs have about 4 ns to give.
+
+Release
+-------
+
+The release run of 3b83845 (``runs/release-1.4.rst``) rebuilt both levels
+with the clock slew repair of 46fa96f, which splits a long clock net once
+for each side of its driver. The partition came out identical to the first
+6.25 ns layout, since no clock net of it needed a split. At the top, the
+two new buffers in the strip changed the tree: the flow's final setup slack
+went from +0.627 to +0.524 ns and hold from +0.067 to +0.069 ns, and the
+worst clock edge on the sign-off extraction from 0.279 to 0.234 ns. The
+sign-off runs read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow, func (ns)
+     - Hold, fast (ns)
+     - Worst path
+   * - ``tcs_partition_160``
+     - +0.040
+     - +0.102
+     - the SRAM read of bank 0 into ``u_buffer.read_data[8]``
+   * - ``tcs_top_160``, with the partition's views
+     - +0.514
+     - +0.103
+     - the cutoff, ``u_cutoff.budget[1]`` to ``u_cutoff.cutoff_bin[2]``
+   * - flat top, both netlists (own check)
+     - +0.016
+     - +0.037
+     - setup: a partition's SRAM read on the flow's extraction; hold:
+       ``scan_in[18]`` to a scan data pin under the functional constraints
+
+Every corner and mode, and the worst path of each group on the release
+layouts, are in the release record. The SRAM read keeps the smallest margin
+of the block, +0.040 ns at sign-off; the read register through the selector
+has +0.162 ns, and the rest of the partition +0.305 ns or more.
