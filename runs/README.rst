@@ -323,6 +323,86 @@ the macros.
      - 0
      - 0
      - 309,778
+   * - `Timing of 1.4 <timing-1.4.rst>`_
+     - 58083d3 layouts, 89b1a3c constraints
+     - partition
+     - 1.2's routed layout timed at 6.25 ns
+     - -0.103
+     -
+     - +0.082
+     -
+     -
+     -
+   * - `Timing of 1.4 <timing-1.4.rst>`_
+     - 58083d3 layouts, 89b1a3c constraints
+     - top, flat
+     - 1.2's routed layouts timed at 6.25 ns
+     - -0.103
+     -
+     - +0.086
+     -
+     -
+     -
+   * - `Timing of 1.4 <timing-1.4.rst>`_
+     - 89b1a3c
+     - partition
+     - synthesis at 6.25 ns
+     - -0.05
+     -
+     -
+     -
+     -
+     - 207,468
+   * - `Timing of 1.4 <timing-1.4.rst>`_
+     - 89b1a3c
+     - partition
+     - placement / routed
+     - +0.092 / +0.013
+     - 0
+     - -0.696 / +0.080
+     - 0
+     - 0
+     -
+   * - `Timing of 1.4 <timing-1.4.rst>`_
+     - 89b1a3c
+     - top
+     - placement / routed
+     - +0.933 / +0.627
+     - 0
+     - +0.250 / +0.067
+     - 0
+     - 0
+     -
+   * - `Release 1.4 <release-1.4.rst>`_
+     - 4c44912
+     - both
+     - release run: SIGNOFF PASS at both levels, own transition check failed the top (clock 0.279 ns)
+     - +0.040, +0.492
+     - 0
+     - +0.102, +0.104
+     - 0
+     - 0
+     -
+   * - `Release 1.4 <release-1.4.rst>`_
+     - 3b83845
+     - partition
+     - release run, SIGNOFF PASS
+     - +0.040
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 281,306
+   * - `Release 1.4 <release-1.4.rst>`_
+     - 3b83845
+     - top
+     - release run, SIGNOFF PASS; --release fails the control-mutant bar
+     - +0.514
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 327,274
 
 Other records:
 
@@ -358,3 +438,8 @@ Other records:
   number, its sign-off, masks and spares, the first change file that the
   equivalence check failed, and the routes that reached Metal4 and Metal5
   before the change was bounded to Metal2 and Metal3.
+* `Release 1.4 <release-1.4.rst>`_, `Timing of 1.4 <timing-1.4.rst>`_ and
+  `Power 1.4 <power-1.4.rst>`_: the 160 MHz grade, the 1.2 layouts timed by
+  group at 6.25 ns, the first 6.25 ns layouts, the first release run and
+  the clock slew repair it led to, the release run, the release runs of the
+  sign-off command, and the power by register group beside 1.3's.
