@@ -337,4 +337,9 @@ against the RTL, ``--early`` at both levels, the floorplan and scan check
 with its failing cases, the scan shift simulation of the placed partition
 and the project's own checks. CI on a clean clone of 4c44912, with an
 empty home folder, passed 12 of 12 steps in 827 seconds beside the first
-release run; the function step took 664 s.
+release run; the function step took 664 s. CI on a clean clone of f65e10b,
+which holds this record but for this paragraph, passed 12 of 12 steps in
+810 seconds on an otherwise idle machine: the function step took 659 s,
+with the mutants of the partition in 558 s and of the top in 657 s, the
+partition's flow through placement 21 s, eqcheck 11 s and ``--early`` of
+both levels 61 s.
