@@ -31,6 +31,7 @@ include flow/metal_eco.mk
 -include scripts/masks.mk
 -include scripts/pins.mk
 -include scripts/timing_groups.mk
+-include scripts/survivors.mk
 
 # Content stamps
 # A stage depends on a stamp file that holds the checksums of its inputs. The
