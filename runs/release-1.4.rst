@@ -252,8 +252,14 @@ Survivors
 The top's seven control survivors at the release run are at the sites and
 of the kinds of seven of release 1.3's eight, which were traced through the
 RTL and built as mutants of their own against all twelve bench runs, with
-none showing at a port (``runs/release-1.3.rst``, Survivors). The RTL is the
-same, so the traces stand; the mutants were not built again at 6.25 ns.
+none showing at a port (``runs/release-1.3.rst``, Survivors). All eight
+were built again as mutants of their own, in every instance
+(``tests/cases/survivor_*.patch``), and ``make check-survivors`` ran each
+against the twelve runs of the locked bench at the ports at 6.25 ns: all 96
+runs ended with ``BENCH PASS``, so no port shows any of them. Its selftest
+runs the same check on a mutant that the bench catches
+(``tests/cases/lane_strobe_no_reset.patch``) and sees it fail, caught by
+all twelve runs. The check is part of ``make own-checks``, so CI runs it.
 
 * ``tcs_buffer.sv:45``, twice (``phase_1`` stuck at 1 in the read tag of
   ``u_partition_0``, inverted in the read entry of ``u_partition_2``);
