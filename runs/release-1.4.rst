@@ -5,7 +5,8 @@ Release 1.4 is commit 3b83845: the 160 MHz speed grade, with release 1.3's
 function, in the outline, pin places and TopMetal2 straps of the 1.2 top.
 The commits after it rename the metal-only change trial's configurations
 (79f104a), mend the verdict lines of ``make signoff-release`` (e6e1cf5),
-add the comparison of register group tables, and add records and documents;
+add the comparison of register group tables and the survivor check, and
+add records and documents;
 none changes what the release layouts or their sign-off runs read. Its
 release run followed the README as a new user would: a clean clone of the
 repository, a new home folder, and::
