@@ -350,3 +350,8 @@ which holds this record but for this paragraph, passed 12 of 12 steps in
 with the mutants of the partition in 558 s and of the top in 657 s, the
 partition's flow through placement 21 s, eqcheck 11 s and ``--early`` of
 both levels 61 s.
+CI on a clean clone of cfbb644, which adds the survivor check to the own
+checks and holds this record but for this sentence, passed 12 of 12 steps
+in 839 seconds on an otherwise idle machine; the function step took 625 s
+and the own checks 93 s, of which the survivor check and its selftest
+about 50 s.
