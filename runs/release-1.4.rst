@@ -353,5 +353,5 @@ both levels 61 s.
 CI on a clean clone of cfbb644, which adds the survivor check to the own
 checks and holds this record but for this sentence, passed 12 of 12 steps
 in 839 seconds on an otherwise idle machine; the function step took 625 s
-and the own checks 93 s, of which the survivor check and its selftest
-about 50 s.
+and the own checks 93 s, against 29 s without the survivor check in the
+CI of f65e10b.
