@@ -180,17 +180,22 @@ signoff-release:
 	tail -n 1 build/signoff_release_partition.log build/signoff_release_top.log; \
 	exit $$status
 
-# Release 1.3, the 137 MHz grade, is built only from its own commit, in a
-# worktree under build/ where no lock is visible. Its own make signoff runs
-# there with the options given.
-RELEASE_1_3 := d0a922c
-RELEASE_1_3_TREE := build/release-1.3
-signoff-1.3:
-	rm -rf $(RELEASE_1_3_TREE)
+# Earlier releases are built only from their own commits, each in a worktree
+# under build/ where no lock is visible. The commit's own make signoff runs
+# there with the options given. Release 1.3 is the 137 MHz grade and release
+# 1.4 the 160 MHz grade in the 1.2 outline. 1.4's own signoff-release target
+# has the fault that e6e1cf5 fixed, so only its make signoff is run.
+.PHONY: signoff-1.3 signoff-1.4
+define earlier_release
+signoff-$(1):
+	rm -rf build/release-$(1)
 	git worktree prune
-	git worktree add --detach $(RELEASE_1_3_TREE) $(RELEASE_1_3)
-	test "$$(git -C $(RELEASE_1_3_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_3)
-	$(MAKE) -C $(RELEASE_1_3_TREE) signoff SIGNOFF_OPTIONS="$(SIGNOFF_OPTIONS)"
+	git worktree add --detach build/release-$(1) $(2)
+	test "$$$$(git -C build/release-$(1) rev-parse --short=7 HEAD)" = $(2)
+	$$(MAKE) -C build/release-$(1) signoff SIGNOFF_OPTIONS="$$(SIGNOFF_OPTIONS)"
+endef
+$(eval $(call earlier_release,1.3,d0a922c))
+$(eval $(call earlier_release,1.4,3b83845))
 
 EARLY_tcs_partition := build/tcs_partition/place/place.def
 EARLY_tcs_top := build/tcs_top/synth/synth.v
