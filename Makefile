@@ -141,8 +141,8 @@ check-reference-selftest: build/tcs_partition/final/final.v
 SIGNOFF_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 8
 SIGNOFF_OPTIONS ?=
-SIGNOFF_PARTITION := signoff/tcs_partition_160.toml
-SIGNOFF_TOP := signoff/tcs_top_160.toml
+SIGNOFF_PARTITION := signoff/tcs_partition_compact.toml
+SIGNOFF_TOP := signoff/tcs_top_compact.toml
 signoff: synth
 	$(MAKE) final LEVEL=tcs_partition
 	$(MAKE) partition_views
@@ -174,8 +174,8 @@ signoff: synth
 SIGNOFF_RELEASE := build/signoff/release
 signoff-release:
 	status=0; \
-	signoff run $(SIGNOFF_PARTITION) --release --out $(SIGNOFF_RELEASE)_partition_160 -j $(SIGNOFF_THREADS) > build/signoff_release_partition.log 2>&1 & partition=$$!; \
-	signoff run $(SIGNOFF_TOP) --release --out $(SIGNOFF_RELEASE)_top_160 -j $(SIGNOFF_TOP_THREADS) > build/signoff_release_top.log 2>&1 & top=$$!; \
+	signoff run $(SIGNOFF_PARTITION) --release --out $(SIGNOFF_RELEASE)_partition_compact -j $(SIGNOFF_THREADS) > build/signoff_release_partition.log 2>&1 & partition=$$!; \
+	signoff run $(SIGNOFF_TOP) --release --out $(SIGNOFF_RELEASE)_top_compact -j $(SIGNOFF_TOP_THREADS) > build/signoff_release_top.log 2>&1 & top=$$!; \
 	wait $$partition || status=1; wait $$top || status=1; \
 	tail -n 1 build/signoff_release_partition.log build/signoff_release_top.log; \
 	exit $$status

@@ -4,8 +4,8 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_THREADS ?= 4
-HANDOFF_SIGNOFF_TOP ?= build/signoff/tcs_top_160
-HANDOFF_SIGNOFF_PARTITION ?= build/signoff/tcs_partition_160
+HANDOFF_SIGNOFF_TOP ?= build/signoff/tcs_top_compact
+HANDOFF_SIGNOFF_PARTITION ?= build/signoff/tcs_partition_compact
 HANDOFF_SRAM_MASTER := RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Layout folder of the top, and the spare list of each level with the

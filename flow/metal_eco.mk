@@ -11,7 +11,7 @@ ECO_LAYERS ?= Metal2-Metal3
 # The trial's sign-off configuration carries the grade's name in its file
 # name too, since the lock check pairs a configuration with the locked
 # limits of its file's name.
-ECO_CONFIG ?= tests/eco/$(LEVEL)_160.toml
+ECO_CONFIG ?= tests/eco/$(LEVEL)_compact.toml
 
 # The top's base reads the partition views and SRAM release that were built
 # beside it, where there are any.

@@ -11,8 +11,8 @@ GROUPS_LEVELS := partition top
 # and the netlists of its final layouts
 # (another grade's build names its configurations and changed layout)
 GROUPS_RUN ?= build
-GROUPS_CONFIG_partition ?= tcs_partition_160
-GROUPS_CONFIG_top ?= tcs_top_160
+GROUPS_CONFIG_partition ?= tcs_partition_compact
+GROUPS_CONFIG_top ?= tcs_top_compact
 GROUPS_LAYOUT_partition ?= $(GROUPS_RUN)/tcs_partition/final
 GROUPS_LAYOUT_top ?= $(GROUPS_RUN)/tcs_top/final
 groups_signoff = $(GROUPS_RUN)/signoff/$(GROUPS_CONFIG_$(1))

@@ -11,8 +11,8 @@ TRANSITION_LEVELS ?= tcs_partition tcs_top
 # Final layout and sign-off run of each level
 TRANSITION_LAYOUT_tcs_partition ?= build/tcs_partition/final
 TRANSITION_LAYOUT_tcs_top ?= build/tcs_top/final
-TRANSITION_SIGNOFF_tcs_partition ?= build/signoff/tcs_partition_160
-TRANSITION_SIGNOFF_tcs_top ?= build/signoff/tcs_top_160
+TRANSITION_SIGNOFF_tcs_partition ?= build/signoff/tcs_partition_compact
+TRANSITION_SIGNOFF_tcs_top ?= build/signoff/tcs_top_compact
 SIGNOFF_SPEF = $(TRANSITION_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef
 
 # Session: $(1) level, $(2) folder, $(3) clock limit, $(4) another SPEF

@@ -1,5 +1,5 @@
-# Release 1.4, the 160 MHz speed grade of the partition
-include = "signoff/tcs_partition_160.limits.toml"
+# Release 1.5, the compact derivative of the 160 MHz grade: the partition
+include = "signoff/tcs_partition_compact.limits.toml"
 design = "designs/tcs_partition.json"
 
 # The layout's folder; a metal-only change run points it at its own result.

@@ -1,9 +1,9 @@
-include = "signoff/tcs_top_160.toml"
-name = "tcs_top_160"
+include = "signoff/tcs_partition_compact.toml"
+name = "tcs_partition_compact"
 
 # The base's final layout; make metal-eco-signoff sets it to the stage's base.
 [vars]
-eco_base = "build/tcs_top/final"
+eco_base = "build/tcs_partition/final"
 
 [frozen]
 start = "$eco_base/final.def"

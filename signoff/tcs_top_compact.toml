@@ -1,5 +1,5 @@
-# Release 1.4, the 160 MHz speed grade of the top
-include = ["signoff/tcs_top_160.limits.toml", "signoff/tcs_top.feed_points.toml"]
+# Release 1.5, the compact derivative of the 160 MHz grade: the top
+include = ["signoff/tcs_top_compact.limits.toml", "signoff/tcs_top.feed_points.toml"]
 design = "design.json"
 
 # The layout's folder and the partition's views; a metal-only change run
