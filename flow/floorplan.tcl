@@ -208,6 +208,12 @@ if {$level eq "tcs_partition"} {
 
   cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+  foreach {x0 y0 x1 y1 density} $place_blockages {
+    set blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $density
+    lappend figures "placement blockage" [format "%.2f %.2f %.2f %.2f at %d%%" $x0 $y0 $x1 $y1 $density]
+  }
+
   # Pins
   # Links along the south edge in bit order from the west.
   set links [bus_ports link_data]
@@ -215,20 +221,27 @@ if {$level eq "tcs_partition"} {
   set step [expr {($die_x1 - $die_x0 - 2 * $pin_corner_space) / [llength $links]}]
   place_port_row $links $pin_layer_south south [expr {$start + $step / 2}] $step
 
-  # Data buses on the east half of the north edge, from the east corner in.
+  # Data buses on the east half of the north edge, from the east corner in,
+  # at a fixed pitch on the layer's tracks, all east of the middle.
   set buses {}
   foreach name {hist_bins hist_bunch hist_vote_fail cutoff_valid cutoff_index cutoff_bin
                 cutoff_allowance packed_count packed_error packed_cells} {
     set buses [concat $buses [bus_ports $name]]
   }
   set middle [expr {($die_x0 + $die_x1) / 2}]
-  set step [expr {($die_x1 - $pin_corner_space - $middle) / [llength $buses]}]
   set track_pitch [lindex $track($pin_layer_north,X) 1]
-  set step [snap_down $step $track_pitch]
-  if {$step < 2 * $track_pitch} {
-    error "the north edge has too few tracks for [llength $buses] bus pins"
+  set step [snap_down $pin_data_pitch $track_pitch]
+  if {abs($step - $pin_data_pitch) > 1e-6} {
+    error "the data pin pitch $pin_data_pitch um is not a multiple of the $pin_layer_north tracks"
   }
-  place_port_row $buses $pin_layer_north north [expr {$die_x1 - $pin_corner_space}] [expr {-$step}]
+  set data_start [expr {$die_x1 - $pin_corner_space}]
+  set data_end [expr {$data_start - $step * ([llength $buses] - 1)}]
+  if {$data_end < $middle} {
+    error [format "the %d bus pins at %.2f um reach to x = %.2f um, west of the middle at %.2f um" \
+      [llength $buses] $step $data_end $middle]
+  }
+  place_port_row $buses $pin_layer_north north $data_start [expr {-$step}]
+  lappend figures "data pins" [format "%d at %.2f um, x %.2f to %.2f" [llength $buses] $step $data_start $data_end]
 
   # Clocks, resets, crossing, ring and scan west of the middle.
   set placed [concat $links $buses]
@@ -253,11 +266,16 @@ if {$level eq "tcs_partition"} {
       lappend ordered $port
     }
   }
-  set west_end [expr {$middle - $pin_control_space * [llength $ordered]}]
+  set west_end [expr {$pin_control_start - $pin_control_space * ([llength $ordered] - 1)}]
+  if {$pin_control_start >= $data_end || $pin_control_start > $middle} {
+    error "the control pins start at $pin_control_start um, east of the middle or among the bus pins"
+  }
   if {$west_end < $macro_east} {
     error "control pins reach over the SRAM columns"
   }
-  place_port_row $ordered $pin_layer_north north [expr {$middle - $pin_control_space}] [expr {-$pin_control_space}]
+  place_port_row $ordered $pin_layer_north north $pin_control_start [expr {-$pin_control_space}]
+  lappend figures "control pins" [format "%d at %.2f um, x %.2f to %.2f" [llength $ordered] \
+    $pin_control_space $pin_control_start $west_end]
 }
 
 if {$level eq "tcs_top"} {

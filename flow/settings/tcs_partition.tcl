@@ -1,19 +1,29 @@
 # Partition layout settings
 
 # Floorplan
-# The outline is fixed for a release (x0 y0 x1 y1 in um). It is the release's
-# netlist, flops as scan flops, and the three SRAMs at 52% in a core 1.35
-# times as tall as wide, with margins of ten sites and two rows.
-set die_area {0 0 749.28 1016.82}
-set core_area {4.80 7.56 744.48 1009.26}
-set core_utilization 52.0
+# The outline is fixed for a release (x0 y0 x1 y1 in um). Release 1.5, the
+# compact derivative, starts the partition at about 61.6% instead of the 52%
+# of the earlier grades: release 1.4's netlist, flops as scan flops, spares
+# and the three SRAMs in a core of 1,448 sites by 246 rows, about 1.34 times
+# as tall as wide, with margins of ten sites and two rows. The floorplan check
+# holds the figure to the band, which allows for netlist variation on an
+# outline that no longer moves.
+set die_area {0 0 704.64 945.00}
+set core_area {4.80 7.56 699.84 937.44}
+set core_utilization 61.6
+set utilization_band {58.0 64.0}
 set macro_halo 4.0
 set macro_channel 50.4
 set macro_back_gap 4.8
-set pin_corner_space 20.0
+# North-edge pins: the data buses at a fixed pitch from the east corner space,
+# all east of the middle, and the control and scan pins from about x = 350.4
+# um westward, clear of column C's halo.
+set pin_corner_space 15.0
+set pin_data_pitch 0.96
 set pin_layer_south Metal2
 set pin_layer_north Metal4
-set pin_control_space 4.0
+set pin_control_start 350.4
+set pin_control_space 3.0
 set signal_layers Metal2-TopMetal1
 
 # Spare cells
@@ -24,9 +34,9 @@ set signal_layers Metal2-TopMetal1
 # the three SRAM columns up to their halo, and the A-B channel between the
 # halos of columns A and B.
 set spare_regions {
-  east_field  257.96   7.56 744.48 1009.26 4 7 2
-  south_band    4.80   7.56 257.96  219.02 2 2 2
-  ab_channel   73.16 227.02 116.00 1003.38 1 4 1
+  east_field  257.96   7.56 699.84 937.44 4 7 2
+  south_band    4.80   7.56 257.96 147.20 2 2 2
+  ab_channel   73.16 155.20 116.00 931.44 1 4 1
 }
 set spare_budget_um2 12000.0
 # Largest distance from a register to the centroid of the nearest complete
@@ -45,7 +55,15 @@ set top_strap_width 4.0
 set top_strap_pitch 25.2
 
 # Placement
+# The compact logic region fills to about the density target, and the router's
+# crossbar crowded its south end in earlier layouts. Partial blockages there
+# (x0 y0 x1 y1 in um, most cell density in percent) pull the link input and
+# the crossbar west into the band under the SRAM columns during global
+# placement.
 set place_density 0.62
+set place_blockages {
+  257.96 7.56 699.84 151.20 40
+}
 
 # Scan chains: ports scan_in and scan_out from index 0, by clock
 set scan_first_chain 0
@@ -58,6 +76,8 @@ set scan_band_height 20.0
 # Repair
 set setup_margin 0.0
 set repair_options {-max_utilization 70}
+# Cells and SRAMs after the ECO stage, over the core (percent)
+set eco_utilization_budget 68.0
 
 # Picture
 set picture_width 600
@@ -68,6 +88,8 @@ set cts_max_skew 0.1
 set cts_max_slew 0.2
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_nets {}
+# Buffer of each SRAM's own clock branch
+set sram_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
 # The routed ECO repairs only what misses sign-off by a small margin. The
 # flow's extraction read hold 0.013 ns worse than sign-off's in release 1.0,

@@ -4,11 +4,12 @@
 # The outline is fixed for a release (x0 y0 x1 y1 in um). It is the smallest
 # 5:2 rectangle in whole rows that holds the row of four partitions with its
 # side margins, and the south margin, a partition, the strip and the north
-# row, with its width rounded up to whole sites.
-set die_area {0 0 3118.56 1247.40}
+# row, with its width rounded up to whole sites. Release 1.5's compact
+# partitions make it 2939.04 by 1175.58 um, with the strip kept at 200.34 um.
+set die_area {0 0 2939.04 1175.58}
 # The core stands one row in from the south and north edges, so that the
 # outer rows' Metal1 rails stay inside the die.
-set core_area {0 3.78 3118.56 1243.62}
+set core_area {0 3.78 2939.04 1171.80}
 set partition_channel 29.76
 set south_margin 26.46
 set strip_height 200.0
@@ -35,8 +36,8 @@ set signal_layers Metal2-TopMetal1
 # the south margin ends at the partitions' halo. The channels between the
 # partitions hold none.
 set spare_regions {
-  north_strip  0.0 1057.02 3118.56 1243.62 22 2 2
-  south_margin 0.0    3.78 3118.56   24.06 16 1 2
+  north_strip  0.0  985.20 2939.04 1171.80 22 2 2
+  south_margin 0.0    3.78 2939.04   24.06 16 1 2
 }
 set spare_budget_um2 24000.0
 # Largest distance from a register to the centroid of the nearest complete
@@ -84,6 +85,7 @@ set cts_max_skew 0.1
 set cts_max_slew 0.2
 set cts_small_buffer sg13g2_buf_2
 set cts_buffer_nets {}
+set sram_clock_buffer ""
 set hold_margin 0.1
 # The routed ECO repairs only what misses sign-off by a small margin. The
 # flow's extraction read hold 0.013 ns worse than sign-off's in release 1.0,
