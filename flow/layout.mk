@@ -106,6 +106,13 @@ $(LAYOUT_BUILD)/%/picture/layout.png: $(LAYOUT_BUILD)/%/place/place.odb flow/pic
 	PICTURE=$@ PICTURE_DEF=$(LAYOUT_BUILD)/$*/place/place.def QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/picture.log flow/picture.tcl
 
+# Congestion map of the last global route
+.PHONY: congestion_map
+congestion_map:
+	LEVEL=$(LEVEL) LAYOUT_DIR=$(LAYOUT_BUILD)/$(LEVEL) SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+	ROUTE_DB=$(LAYOUT_BUILD)/$(LEVEL)/route/global.odb REPORT=$(LAYOUT_BUILD)/$(LEVEL)/route/congestion_map.txt \
+	$(PNR) -no_init -threads 1 -exit -log $(LAYOUT_BUILD)/$(LEVEL)/route/congestion_map.log scripts/congestion_map.tcl
+
 # Floorplan and scan targets
 $(LAYOUT_BUILD)/%/check/floorplan.rpt: $(LAYOUT_BUILD)/%/floorplan/floorplan.odb $(LAYOUT_BUILD)/%/place/place.odb scripts/check_floorplan.tcl flow/settings/%.tcl
 	@mkdir -p $(@D)
@@ -114,13 +121,16 @@ $(LAYOUT_BUILD)/%/check/floorplan.rpt: $(LAYOUT_BUILD)/%/floorplan/floorplan.odb
 	SETTINGS=flow/settings/$*.tcl REPORT=$@ \
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit -log $(@D)/floorplan.log scripts/check_floorplan.tcl
 
-# Check of one spoiled placed layout: $(1) level, $(2) case, $(3) line it
-# must fail with. The top's cases read the partition's abstract.
+# Check of one spoiled input: $(1) level, $(2) case, $(3) line it must fail
+# with. The case script spoils a copy of the placed layout, unless the case
+# is a settings file ($(4)) or a floorplan DEF ($(5)) that stands in for the
+# level's own. The top's cases read the partition's abstract.
 define floorplan_case
-SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/$(1)/place/place.def BAD_DEF=$(@D)/$(2).def \
-	$(if $(filter tcs_top,$(1)),PARTITION_LEF=$(LAYOUT_VIEWS)/tcs_partition.lef) $(OPENROAD) -no_init -threads 1 -exit -log $(@D)/$(2).log tests/cases/$(2).tcl
-if LEVEL=$(1) SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) DEF=$(@D)/$(2).def \
-   FLOORPLAN_DEF=$(LAYOUT_BUILD)/$(1)/floorplan/floorplan.def SETTINGS=flow/settings/$(1).tcl REPORT=$(@D)/$(2).rpt \
+$(if $(4)$(5),,SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/$(1)/place/place.def BAD_DEF=$(@D)/$(2).def \
+	$(if $(filter tcs_top,$(1)),PARTITION_LEF=$(LAYOUT_VIEWS)/tcs_partition.lef) $(OPENROAD) -no_init -threads 1 -exit -log $(@D)/$(2).log tests/cases/$(2).tcl)
+if LEVEL=$(1) SRAM_DIR=$(LAYOUT_SRAM) PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+   DEF=$(if $(4)$(5),$(LAYOUT_BUILD)/$(1)/place/place.def,$(@D)/$(2).def) \
+   FLOORPLAN_DEF=$(or $(5),$(LAYOUT_BUILD)/$(1)/floorplan/floorplan.def) SETTINGS=$(or $(4),flow/settings/$(1).tcl) REPORT=$(@D)/$(2).rpt \
    $(OPENROAD) -no_init -threads 1 -exit -log $(@D)/$(2)_check.log scripts/check_floorplan.tcl; then \
   echo "the floorplan check passed $(2)"; exit 1; \
 fi
@@ -129,9 +139,12 @@ endef
 floorplan_chain_cases := tests/cases/floorplan_spare_in_chain.tcl tests/cases/floorplan_flop_out_of_chain.tcl
 
 # The check must fail on a spoiled partition, the floorplan of a grown
-# netlist, off-target settings, a spare flop stitched into a chain and a
-# real flop left out of every chain.
-$(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/place/place.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_grown.tcl tests/cases/floorplan_bad_settings.tcl $(floorplan_chain_cases)
+# netlist, off-target settings, a spare flop stitched into a chain, a real
+# flop left out of every chain, a data pin west of the middle, a control pin
+# over column C's halo, and the compact floorplan against release 1.4's band.
+floorplan_partition_cases := tests/cases/floorplan_bad.tcl tests/cases/floorplan_grown.tcl tests/cases/floorplan_bad_settings.tcl \
+	tests/cases/floorplan_data_pin_west.tcl tests/cases/floorplan_pin_over_halo.tcl tests/cases/floorplan_release_1_4_band.tcl
+$(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/place/place.odb scripts/check_floorplan.tcl flow/settings/tcs_partition.tcl $(floorplan_partition_cases) $(floorplan_chain_cases)
 	@mkdir -p $(@D)
 	SRAM_DIR=$(LAYOUT_SRAM) GOOD_DEF=$(LAYOUT_BUILD)/tcs_partition/place/place.def BAD_DEF=$(@D)/bad.def \
 	$(OPENROAD) -no_init -exit -log $(@D)/bad.log tests/cases/floorplan_bad.tcl
@@ -148,6 +161,10 @@ $(LAYOUT_BUILD)/tcs_partition/check/selftest.rpt: $(LAYOUT_BUILD)/tcs_partition/
 	done
 	$(call floorplan_case,tcs_partition,floorplan_spare_in_chain,spare in chain)
 	$(call floorplan_case,tcs_partition,floorplan_flop_out_of_chain,chains hold every scan flop)
+	$(call floorplan_case,tcs_partition,floorplan_data_pin_west,pin sides)
+	$(call floorplan_case,tcs_partition,floorplan_pin_over_halo,pins clear of macros and halos)
+	$(call floorplan_case,tcs_partition,floorplan_release_1_4_band,floorplan utilization 50 to 54%,tests/cases/floorplan_release_1_4_band.tcl)
+	$(call floorplan_case,tcs_partition,floorplan_grown,floorplan utilization 58 to 64%,,$(@D)/grown.def)
 	mv $@.new $@
 
 # At the top it must fail on an outline that differs from the settings and

@@ -46,10 +46,23 @@ proc area {box} {
 
 if {$level eq "tcs_partition"} {
 
+  # Utilization settings
+  foreach name {core_utilization eco_utilization_budget} {
+    if {![info exists $name] || ![string is double -strict [set $name]]} {
+      fail "no $name in $::env(SETTINGS)"
+    }
+  }
+  if {![info exists utilization_band] || [llength $utilization_band] != 2 ||
+      ![string is double -strict [lindex $utilization_band 0]] ||
+      ![string is double -strict [lindex $utilization_band 1]] ||
+      [lindex $utilization_band 0] >= [lindex $utilization_band 1]} {
+    fail "no utilization_band of two ascending figures in $::env(SETTINGS)"
+  }
+
   # Utilization
-  # The 52% target, like the floorplan, counts cells and SRAMs over the
-  # whole core. The second pair counts the cells over the core that the
-  # SRAMs leave, without and with fill.
+  # The start target and the ECO budget, like the floorplan, count cells and
+  # SRAMs over the whole core. The second pair counts the cells over the core
+  # that the SRAMs leave, without and with fill.
   set core_area [area [$block getCoreArea]]
   set macro_area 0.0
   set cell_area 0.0
@@ -69,16 +82,25 @@ if {$level eq "tcs_partition"} {
     fail "no cells or SRAMs in [file tail $::env(DEF)]"
   }
   set free_area [expr {$core_area - $macro_area}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   figure "utilization setting" $core_utilization%
+  figure "utilization band" [join $utilization_band " to "]%
+  figure "ECO utilization budget" $eco_utilization_budget%
   figure "core" "[format %.0f $core_area] um2"
   figure "SRAMs" "[format %.0f $macro_area] um2"
   figure "cells" "[format %.0f $cell_area] um2"
   figure "fill and tap cells" "[format %.0f $fill_area] um2"
-  figure "cells and SRAMs over core" [format %.1f%% [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  figure "cells and SRAMs over core" [format %.1f%% $utilization]
   figure "cells over core without SRAMs" [format %.1f%% [expr {100.0 * $cell_area / $free_area}]]
   figure "cells and fill over the same" [format %.1f%% [expr {100.0 * ($cell_area + $fill_area) / $free_area}]]
-  if {$core_utilization != 52.0} {
-    lappend misses "utilization setting $core_utilization%, not 52%"
+  lassign $utilization_band band_low band_high
+  if {$core_utilization < $band_low || $core_utilization > $band_high} {
+    lappend misses [format "utilization setting %g%%, outside the band of %g to %g%%" \
+      $core_utilization $band_low $band_high]
+  }
+  if {$utilization > $eco_utilization_budget} {
+    lappend misses [format "cells and SRAMs over core %.1f%%, above the ECO budget of %g%%" \
+      $utilization $eco_utilization_budget]
   }
 
 } else {

@@ -145,7 +145,27 @@ result [expr {$spare_cells > 0}] "spare cells placed" [format "%d cells, %.1f um
 
 if {$level eq "tcs_partition"} {
 
-  result [expr {abs($core_utilization - 52.0) < 1e-6}] "utilization setting 52%" $core_utilization
+  # Utilization band from the settings
+  set band_given [expr {[info exists utilization_band] && [llength $utilization_band] == 2}]
+  if {$band_given} {
+    lassign $utilization_band band_low band_high
+    set band_given [expr {[string is double -strict $band_low] && [string is double -strict $band_high] &&
+      $band_low < $band_high}]
+  }
+  if {$band_given} {
+    set band [format "%g to %g%%" $band_low $band_high]
+  } else {
+    set band "band unset"
+  }
+  set setting_given [expr {[info exists core_utilization] && [string is double -strict $core_utilization]}]
+  if {!$band_given} {
+    result 0 "utilization setting, $band" "no utilization_band of two ascending figures in the settings"
+  } elseif {!$setting_given} {
+    result 0 "utilization setting $band" "no core_utilization in the settings"
+  } else {
+    result [expr {$core_utilization >= $band_low && $core_utilization <= $band_high}] \
+      "utilization setting $band" $core_utilization
+  }
 
   # Utilization at the floorplan
   # The target counts the synthesized cells, every flop as its scan twin, the
@@ -172,8 +192,12 @@ if {$level eq "tcs_partition"} {
   }
   set floorplan_core [$floorplan getCoreArea]
   set utilization [expr {100.0 * ($area + $spare_area) / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
-  result [expr {$utilization >= 50.0 && $utilization <= 54.0}] "floorplan utilization 50 to 54%" \
-    [format "%.1f%% with %d flops as scan flops and %.1f um2 of spares" $utilization $twins $spare_area]
+  set detail [format "%.1f%% with %d flops as scan flops and %.1f um2 of spares" $utilization $twins $spare_area]
+  if {$band_given} {
+    result [expr {$utilization >= $band_low && $utilization <= $band_high}] "floorplan utilization $band" $detail
+  } else {
+    result 0 "floorplan utilization, $band" $detail
+  }
 
   result [expr {$top_strap_layer eq "TopMetal1"}] "supply pins on TopMetal1" $top_strap_layer
 
@@ -242,6 +266,41 @@ if {$level eq "tcs_partition"} {
   }
   result [expr {[llength $misplaced] == 0}] "pin sides" [lrange $misplaced 0 4]
   result $ordered "links in bit order from the west" ""
+
+  # Pins clear of macros and halos
+  # Only a macro whose halo reaches the core edge on the pin's side counts.
+  # Rows between a macro and the edge, as under the SRAM columns, leave its
+  # pins reachable.
+  set halo_width [expr {round($macro_halo * $units)}]
+  set covered {}
+  set edge_pins 0
+  foreach bterm [$block getBTerms] {
+    set edge [port_edge $bterm]
+    if {[$bterm getSigType] ne "SIGNAL" || $edge eq "inside"} {
+      continue
+    }
+    incr edge_pins
+    set box [$bterm getBBox]
+    foreach macro $all_macros {
+      set keep [$macro getBBox]
+      set x0 [expr {[$keep xMin] - $halo_width}]
+      set y0 [expr {[$keep yMin] - $halo_width}]
+      set x1 [expr {[$keep xMax] + $halo_width}]
+      set y1 [expr {[$keep yMax] + $halo_width}]
+      switch $edge {
+        north { set over [expr {$y1 >= [$core yMax] && [$box xMax] > $x0 && [$box xMin] < $x1}] }
+        south { set over [expr {$y0 <= [$core yMin] && [$box xMax] > $x0 && [$box xMin] < $x1}] }
+        east  { set over [expr {$x1 >= [$core xMax] && [$box yMax] > $y0 && [$box yMin] < $y1}] }
+        west  { set over [expr {$x0 <= [$core xMin] && [$box yMax] > $y0 && [$box yMin] < $y1}] }
+      }
+      if {$over} {
+        lappend covered [format "%s at %.2f %.2f over %s" [$bterm getName] [port_x $bterm] \
+          [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$macro getName]]
+      }
+    }
+  }
+  result [expr {$edge_pins > 0 && [llength $covered] == 0}] "pins clear of macros and halos" \
+    [expr {[llength $covered] ? [lrange $covered 0 2] : "none of $edge_pins edge pins"}]
 
 } else {
 

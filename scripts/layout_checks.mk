@@ -99,8 +99,9 @@ check-clock-tree-selftest: $(SRAM)/MANIFEST
 # Partition row, channels and utilization
 CHANNELS := $(LAYOUT_CHECKS)/channels
 
-# Layout session: $(1) level, $(2) DEF, $(3) report
-channels_run = LEVEL=$(1) DEF=$(2) REPORT=$(3) SRAM_DIR=$(SRAM) PARTITION_LEF=build/tcs_partition/views/tcs_partition.lef SETTINGS=flow/settings/$(1).tcl $(OPENROAD) -no_init -threads 1 -exit scripts/check_channels.tcl
+# Layout session: $(1) level, $(2) DEF, $(3) report, $(4) settings if not
+# the level's own
+channels_run = LEVEL=$(1) DEF=$(2) REPORT=$(3) SRAM_DIR=$(SRAM) PARTITION_LEF=build/tcs_partition/views/tcs_partition.lef SETTINGS=$(or $(4),flow/settings/$(1).tcl) $(OPENROAD) -no_init -threads 1 -exit scripts/check_channels.tcl
 
 check-channels: $(SRAM)/MANIFEST
 	rm -rf $(CHANNELS)
@@ -114,8 +115,10 @@ check-channels: $(SRAM)/MANIFEST
 	if [ $$status != 0 ]; then tail -3 $(CHANNELS)/partition.log $(CHANNELS)/top.log; echo "$@: FAIL"; exit 1; fi
 	@echo "$@: PASS, partitions in a row with links south, channels at most 30 um"
 
-# The check must fail on a top whose last partition stands 10 um further east.
+# The check must fail on a top whose last partition stands 10 um further east,
+# and on the final partition held to an ECO budget below its figure.
 CHANNELS_CASE := tests/cases/partition_moved.tcl
+CHANNELS_BUDGET_CASE := tests/cases/channels_tight_budget.tcl
 check-channels-selftest: $(SRAM)/MANIFEST
 	rm -rf $(CHANNELS)/selftest
 	mkdir -p $(CHANNELS)/selftest
@@ -125,4 +128,9 @@ check-channels-selftest: $(SRAM)/MANIFEST
 	if [ $$status = 0 ] || ! grep -q "^channels: FAIL tcs_top, channel u_partition_2 to u_partition_3 is 39.76 um" $(CHANNELS)/selftest/top.log; then \
 	  tail -3 $(CHANNELS)/selftest/top.log; echo "$@: FAIL, the check did not fail on $(CHANNELS_CASE)"; exit 1; \
 	fi
-	@echo "$@: PASS, the check failed on $(CHANNELS_CASE)"
+	status=0; $(call channels_run,tcs_partition,$(PARTITION_FINAL)/final.def,$(CHANNELS)/selftest/partition.rpt,$(CHANNELS_BUDGET_CASE)) > $(CHANNELS)/selftest/partition.log 2>&1 || status=$$?; \
+	grep "^channels: " $(CHANNELS)/selftest/partition.log || true; \
+	if [ $$status = 0 ] || ! grep -q "^channels: FAIL tcs_partition, cells and SRAMs over core [0-9.]*%, above the ECO budget of 55%" $(CHANNELS)/selftest/partition.log; then \
+	  tail -3 $(CHANNELS)/selftest/partition.log; echo "$@: FAIL, the check did not fail on $(CHANNELS_BUDGET_CASE)"; exit 1; \
+	fi
+	@echo "$@: PASS, the check failed on $(CHANNELS_CASE) and $(CHANNELS_BUDGET_CASE)"
