@@ -22,6 +22,7 @@ include flow/metal_eco.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/power.mk
+-include scripts/power_rate.mk
 -include scripts/layout_checks.mk
 -include scripts/spares.mk
 -include scripts/feed_points.mk
@@ -131,7 +132,7 @@ check-reference-selftest: build/tcs_partition/final/final.v
 
 # Sign-off
 # The whole run rebuilds every level to GDS first. The top's feed points, the
-# outline and pins against release 1.2, and the floorplan and scan targets
+# outlines and pins against the pin plan, and the floorplan and scan targets
 # are checked at both levels. The partition is signed off before the top,
 # because the top's DRC and LVS take the partition as a black box only once a
 # run has passed them on the same GDS. The own checks that need no sign-off

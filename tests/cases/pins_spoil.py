@@ -1,106 +1,161 @@
-"""Spoiled copies of a level's final DEF, each with one change that the pin check must name."""
+"""Spoiled copy of a level's DEF with one change that the pin plan check must name."""
 
 import argparse
-import os
 import re
+import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("good")
 parser.add_argument("out")
-parser.add_argument("--moved-pin", required=True)
-parser.add_argument("--layer-pin", required=True)
-parser.add_argument("--removed-pin", required=True)
-parser.add_argument("--strap-net", required=True)
-parser.add_argument("--strap-layer", required=True)
+changes = parser.add_subparsers(dest="change", required=True)
+change = changes.add_parser("move-pin", help="move a pin by DX DY um")
+change.add_argument("pin")
+change.add_argument("dx", type=float)
+change.add_argument("dy", type=float)
+change = changes.add_parser("move-pin-to", help="move a pin to X um along the north or south edge")
+change.add_argument("pin")
+change.add_argument("x", type=float)
+change = changes.add_parser("swap-pins")
+change.add_argument("first")
+change.add_argument("second")
+change = changes.add_parser("pin-layer")
+change.add_argument("pin")
+change.add_argument("layer")
+change = changes.add_parser("remove-pin")
+change.add_argument("pin")
+change = changes.add_parser("grow-die", help="move the die's east edge by DX um")
+change.add_argument("dx", type=float)
+change = changes.add_parser("move-strap", help="move the INDEX-th strap of a net on a layer across its length")
+change.add_argument("net")
+change.add_argument("layer")
+change.add_argument("index", type=int)
+change.add_argument("delta", type=float)
+change = changes.add_parser("shorten-strap", help="pull the far end of the INDEX-th strap back")
+change.add_argument("net")
+change.add_argument("layer")
+change.add_argument("index", type=int)
+change.add_argument("delta", type=float)
+change = changes.add_parser("truncate", help="keep the first part of the lines")
+change.add_argument("fraction", type=float)
 arguments = parser.parse_args()
 
 with open(arguments.good) as source:
     lines = source.readlines()
+units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
 
 
-def write(name, text):
-    with open(os.path.join(arguments.out, f"{name}.def"), "w") as target:
-        target.writelines(text)
+def dbu(value):
+    return round(value * units)
 
 
-def pin_span(name):
-    """First and last line of a pin's statement."""
-    start = next(number for number, line in enumerate(lines) if line.split()[:2] == ["-", name])
+def fail(text):
+    sys.exit(f"pins_spoil: {text}")
+
+
+def pin_place(name):
+    """Line number and match of a pin's placement."""
+    start = next((number for number, line in enumerate(lines) if line.split()[:2] == ["-", name]), None)
+    if start is None:
+        fail(f"no pin {name} in {arguments.good}")
+    place = re.compile(r"(\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))")
+    for number in range(start, len(lines)):
+        match = place.search(lines[number])
+        if match:
+            return number, match
+        if lines[number].rstrip().endswith(";"):
+            break
+    fail(f"pin {name} has no placement")
+
+
+def set_place(number, match, x, y):
+    lines[number] = lines[number][:match.start()] + f"{match[1]}{x} {y}{match[4]}" + lines[number][match.end():]
+
+
+def strap(net, layer, index):
+    """Line number and match of a net's INDEX-th straight wire of a layer in SPECIALNETS."""
+    section = next(number for number, line in enumerate(lines) if line.startswith("SPECIALNETS"))
+    start = next((number for number in range(section, len(lines)) if lines[number].split()[:2] == ["-", net]), None)
+    if start is None:
+        fail(f"no special net {net}")
+    wire = re.compile(rf"({layer} \d+ \+ SHAPE \S+ \( )(-?\d+) (-?\d+)( \) \( )(-?\d+|\*) (-?\d+|\*)( \))")
+    found = 0
+    for number in range(start, len(lines)):
+        match = wire.search(lines[number])
+        if match:
+            if found == index:
+                return number, match
+            found += 1
+        if lines[number].rstrip().endswith(";"):
+            break
+    fail(f"{net} has {found} wires on {layer}, none with index {index}")
+
+
+if arguments.change == "move-pin":
+    number, match = pin_place(arguments.pin)
+    x, y = int(match[2]) + dbu(arguments.dx), int(match[3]) + dbu(arguments.dy)
+    set_place(number, match, x, y)
+    print(f"pins_spoil: {arguments.pin} now at {x} {y}")
+
+elif arguments.change == "move-pin-to":
+    number, match = pin_place(arguments.pin)
+    set_place(number, match, dbu(arguments.x), match[3])
+    print(f"pins_spoil: {arguments.pin} now at {dbu(arguments.x)} {match[3]}")
+
+elif arguments.change == "swap-pins":
+    first_number, first = pin_place(arguments.first)
+    second_number, second = pin_place(arguments.second)
+    set_place(first_number, first, second[2], second[3])
+    set_place(second_number, second, first[2], first[3])
+    print(f"pins_spoil: {arguments.first} and {arguments.second} swapped")
+
+elif arguments.change == "pin-layer":
+    number, _ = pin_place(arguments.pin)
+    layer = re.compile(r"\+ LAYER (\S+) ")
+    while number > 0 and not layer.search(lines[number]):
+        number -= 1
+    old = layer.search(lines[number])[1]
+    lines[number] = lines[number].replace(f"+ LAYER {old} ", f"+ LAYER {arguments.layer} ")
+    print(f"pins_spoil: {arguments.pin} from {old} to {arguments.layer}")
+
+elif arguments.change == "remove-pin":
+    start = next((number for number, line in enumerate(lines) if line.split()[:2] == ["-", arguments.pin]), None)
+    if start is None:
+        fail(f"no pin {arguments.pin} in {arguments.good}")
     end = next(number for number in range(start, len(lines)) if lines[number].rstrip().endswith(";"))
-    return start, end
+    del lines[start:end + 1]
+    count = next(number for number, line in enumerate(lines) if line.startswith("PINS "))
+    lines[count] = f"PINS {int(lines[count].split()[1]) - 1} ;\n"
+    print(f"pins_spoil: {arguments.pin} removed")
 
+elif arguments.change == "grow-die":
+    number = next(number for number, line in enumerate(lines) if line.startswith("DIEAREA"))
+    die = [int(value) for value in re.findall(r"-?\d+", lines[number])]
+    lines[number] = f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2] + dbu(arguments.dx)} {die[3]} ) ;\n"
+    print(f"pins_spoil: {lines[number].strip()}")
 
-# Track pitch by layer and axis, and the die corners
-tracks = {}
-for line in lines:
-    match = re.match(r"TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+)", line)
-    if match:
-        tracks[match[3], match[1]] = int(match[2])
-    if line.startswith("COMPONENTS"):
-        break
-die_line = next(number for number, line in enumerate(lines) if line.startswith("DIEAREA"))
-die = [int(value) for value in re.findall(r"-?\d+", lines[die_line])]
+elif arguments.change in ("move-strap", "shorten-strap"):
+    number, match = strap(arguments.net, arguments.layer, arguments.index)
+    x0, y0, x1, y1 = match[2], match[3], match[5], match[6]
+    x1 = x0 if x1 == "*" else x1
+    y1 = y0 if y1 == "*" else y1
+    x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
+    delta = dbu(arguments.delta)
+    horizontal = y0 == y1
+    if arguments.change == "move-strap" and horizontal:
+        y0, y1 = y0 + delta, y1 + delta
+    elif arguments.change == "move-strap":
+        x0, x1 = x0 + delta, x1 + delta
+    elif horizontal:
+        x1 -= delta
+    else:
+        y1 -= delta
+    lines[number] = lines[number][:match.start()] + f"{match[1]}{x0} {y0}{match[4]}{x1} {y1}{match[7]}" \
+        + lines[number][match.end():]
+    print(f"pins_spoil: {arguments.net} {arguments.layer} wire now {lines[number].strip()}")
 
-# Pin moved by one track along its edge
-spoiled = list(lines)
-start, end = pin_span(arguments.moved_pin)
-layer = re.search(r"\+ LAYER (\S+)", "".join(lines[start:end + 1]))[1]
-place = re.compile(r"(\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \).*)")
-number = next(number for number in range(start, end + 1) if place.search(lines[number]))
-match = place.search(lines[number])
-x, y = int(match[2]), int(match[3])
-if min(x - die[0], die[2] - x) < min(y - die[1], die[3] - y):
-    y += tracks[layer, "Y"]
-else:
-    x += tracks[layer, "X"]
-spoiled[number] = lines[number][:match.start()] + f"{match[1]}{x} {y}{match[4]}\n"
-write("pin_moved", spoiled)
-print(f"pins_spoil: pin_moved, {arguments.moved_pin} now at {x} {y}")
+elif arguments.change == "truncate":
+    lines = lines[:int(len(lines) * arguments.fraction)]
+    print(f"pins_spoil: {len(lines)} lines kept")
 
-# Die area grown by one track of Metal1 to the east
-spoiled = list(lines)
-spoiled[die_line] = f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2] + tracks['Metal1', 'X']} {die[3]} ) ;\n"
-write("die_grown", spoiled)
-print(f"pins_spoil: die_grown, {spoiled[die_line].strip()}")
-
-# One strap moved by one track across its length
-spoiled = list(lines)
-section = next(number for number, line in enumerate(lines) if line.startswith("SPECIALNETS"))
-net = next(number for number in range(section, len(lines)) if lines[number].split()[:2] == ["-", arguments.strap_net])
-strap = re.compile(rf"(\b{arguments.strap_layer} \d+ .*?\( )(-?\d+) (-?\d+) (\) \( )(-?\d+|\*) (-?\d+|\*)( \).*)")
-number = next(number for number in range(net, len(lines)) if strap.search(lines[number]))
-match = strap.search(lines[number])
-values = list(match.groups())
-if values[2] == values[5] or values[5] == "*":
-    across, step = (2, 5), tracks[arguments.strap_layer, "Y"]
-else:
-    across, step = (1, 4), tracks[arguments.strap_layer, "X"]
-for index in across:
-    if values[index] != "*":
-        values[index] = str(int(values[index]) + step)
-spoiled[number] = lines[number][:match.start()] + f"{values[0]}{values[1]} {values[2]} {values[3]}{values[4]} {values[5]}{values[6]}\n"
-write("strap_moved", spoiled)
-print(f"pins_spoil: strap_moved, {arguments.strap_net} now {spoiled[number].strip()}")
-
-# Pin on another layer of the same direction
-spoiled = list(lines)
-start, end = pin_span(arguments.layer_pin)
-other = {"Metal2": "Metal4", "Metal3": "Metal5", "Metal4": "Metal2", "Metal5": "Metal3"}
-number = next(number for number in range(start, end + 1) if "+ LAYER " in lines[number])
-layer = lines[number].split("+ LAYER ")[1].split()[0]
-spoiled[number] = lines[number].replace(f"+ LAYER {layer} ", f"+ LAYER {other[layer]} ")
-write("layer_changed", spoiled)
-print(f"pins_spoil: layer_changed, {arguments.layer_pin} from {layer} to {other[layer]}")
-
-# Pin removed, with the count of pins lowered to match
-start, end = pin_span(arguments.removed_pin)
-spoiled = lines[:start] + lines[end + 1:]
-count = next(number for number, line in enumerate(spoiled) if line.startswith("PINS "))
-spoiled[count] = f"PINS {int(spoiled[count].split()[1]) - 1} ;\n"
-write("pin_removed", spoiled)
-print(f"pins_spoil: pin_removed, {arguments.removed_pin}")
-
-# DEF cut short at an eighth of its lines
-with open(os.path.join(arguments.out, "def_truncated.def"), "w") as target:
-    target.writelines(lines[:len(lines) // 8])
-print("pins_spoil: def_truncated written")
+with open(arguments.out, "w") as target:
+    target.writelines(lines)
