@@ -66,7 +66,14 @@ if {$level eq "tcs_partition"} {
   if {[llength $macros] != 3} {
     fail "[llength $macros] SRAM macros, not 3"
   }
-  lappend groups sram_read none [list [list -from $macros -to [register_pins -data_pins u_buffer.read_data*]]]
+  set read_registers [register_pins -data_pins u_buffer.read_data*]
+  foreach macro $macros {
+    if {![regexp {g_bank\[([0-9])\]} [get_full_name $macro] -> bank]} {
+      fail "no bank in [get_full_name $macro]"
+    }
+    lappend groups sram_read_$bank none [list [list -from $macro -to $read_registers]]
+    lappend groups sram_write_$bank none [list [list -to $macro]]
+  }
   lappend groups read_to_selector none [list [list -from [register_pins -clock_pins u_buffer.*] -to [register_pins -data_pins u_selector.chosen*]]]
   lappend groups selector_to_packed none [list [list -from [register_pins -clock_pins u_selector.chosen*] -to [register_pins -data_pins u_selector.packed*]]]
   lappend groups link_inputs all [list [list -from [objects get_ports link_data*]]]
@@ -251,6 +258,35 @@ foreach {name share alternatives} $groups {
   incr timed
 }
 close $table
+
+# SRAM clock lead
+# The lead of each read register's clock over its macro's, with the derates
+# taken off, at this corner
+if {$level eq "tcs_partition"} {
+  foreach early_late {-early -late} {
+    set_timing_derate $early_late -cell_delay 1.0
+    set_timing_derate $early_late -net_delay 1.0
+  }
+  foreach macro $macros {
+    set macro_name [get_full_name $macro]
+    set ends [all_fanout -from [get_pins "$macro_name/A_DOUT\[0\]"] -endpoints_only -flat]
+    if {[llength $ends] != 1} {
+      fail "[llength $ends] registers behind $macro_name/A_DOUT\[0\]"
+    }
+    set register [get_cells -of_objects $ends]
+    set macro_clock [get_property [get_pins "$macro_name/A_CLK"] arrival_max_rise]
+    set register_clock [get_property [get_pins -of_objects $register -filter "name == CLK"] arrival_max_rise]
+    foreach value [list $macro_clock $register_clock] {
+      if {![string is double -strict $value]} {
+        fail "unparsed clock arrival $value at $macro_name"
+      }
+    }
+    set line [format "%-14s %-5s clock lead %s: macro %.3f, read register %.3f, lead %+.3f ns without derates" \
+      $level $corner $macro_name $macro_clock $register_clock [expr {$register_clock - $macro_clock}]]
+    puts $text $line
+    puts "$check: $line"
+  }
+}
 
 # Same paths under other constraints
 # Given the table of a run under other constraints, each of its paths is
