@@ -260,6 +260,27 @@ foreach {name share alternatives} $groups {
 close $table
 
 # SRAM clock lead
+# The read register is found through the repeaters after the macro's first
+# read bit.
+proc register_behind {pin} {
+  set net [get_nets -of_objects $pin]
+  while {[llength $net] == 1} {
+    set next {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[llength [get_pins -quiet "$name/CLK"]] == 1} {
+        return $cell
+      }
+      if {[string match {sg13g2_buf_*} [get_property $cell ref_name]] || [string match {sg13g2_inv_*} [get_property $cell ref_name]]} {
+        set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set net $next
+  }
+  fail "no read register behind [get_full_name $pin]"
+}
+
 # The lead of each read register's clock over its macro's, with the derates
 # taken off, at this corner
 if {$level eq "tcs_partition"} {
@@ -269,11 +290,7 @@ if {$level eq "tcs_partition"} {
   }
   foreach macro $macros {
     set macro_name [get_full_name $macro]
-    set ends [all_fanout -from [get_pins "$macro_name/A_DOUT\[0\]"] -endpoints_only -flat]
-    if {[llength $ends] != 1} {
-      fail "[llength $ends] registers behind $macro_name/A_DOUT\[0\]"
-    }
-    set register [get_cells -of_objects $ends]
+    set register [register_behind [get_pins "$macro_name/A_DOUT\[0\]"]]
     set macro_clock [get_property [get_pins "$macro_name/A_CLK"] arrival_max_rise]
     set register_clock [get_property [get_pins -of_objects $register -filter "name == CLK"] arrival_max_rise]
     foreach value [list $macro_clock $register_clock] {
