@@ -6,16 +6,25 @@ holds four placed instances of the hardened partition ``tcs_partition`` and
 the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
-Figures measured in sign-off come from the release run of release 1.4, on
-commit 3b83845, unless they name another release.
+The outline, pin and supply strap figures are those of release 1.5's layouts,
+built at commit 61546fe. Figures measured in sign-off (power, IR drop, slack
+and the comparison of the views) come from the release run of release 1.4,
+on commit 3b83845, unless they name another release.
+
+Release 1.5 is the compact derivative of release 1.4, for a chip that has
+less room for the block. It has 1.4's function, ports, clocks, modes and
+budgets outside the block, in an outline 11.2% smaller. Every pin position,
+the partition placement and the TopMetal2 straps have moved, so the chip
+must plan a new place for the block (see Release 1.5 derivative below).
 
 Release 1.4 is a second speed grade: the core clock runs at 160 MHz
 (6.25 ns), four core cycles in every 25 ns crossing, with release 1.3's
 function. Its outline, pin places, TopMetal2 straps, ports, modes and the
 budgets outside the block are those of 1.2 and 1.3, so it drops in where
 1.3 sits; the budgets inside the block and the reset bounds were derived
-again for the shorter period. Release 1.3, at 137 MHz, is built from its own
-commit (``make signoff-1.3``), and its figures are in its own records.
+again for the shorter period. Releases 1.3, at 137 MHz, and 1.4 are built
+from their own commits (``make signoff-1.3``, ``make signoff-1.4``), and
+their figures are in their own records.
 
 Release 1.3 changes the top's metal only: the crossing number wraps at
 3563 (see Release 1.3 change below). The outline, pins, straps, ports,
@@ -25,29 +34,32 @@ Release 1.2 keeps the outline, pins, straps, ports, budgets and clocks of
 1.1. It adds spare cells to both levels and their lists to the hand-off
 set, for metal-only changes (see Spare cells below).
 
-The outline of release 1.1 differs from release 1.0's. Release 1.1 gives the pipeline
-register groups that load once per crossing their own clock gates, which
-removed their load multiplexers, and the outline of both levels was derived
-anew from the gated netlist (the Specification, under Floorplan). The
-partition is now 749.28 x 1016.82 um (765.12 x 1035.72 um in 1.0) and the
-block 3118.56 x 1247.40 um (3175.20 x 1270.08 um), so the partition
-placement, every pin position and the supply straps below have moved.
-``VDD`` has one TopMetal2 strap less. The sign-off feed points are
-written from the TopMetal2 straps of the final layout, the hand-off set adds
-shift-mode timing views at the slow and fast corners, and every SDC limits
-transitions to 0.75 ns on data and 0.25 ns on the clocks. The port list, the
-port budgets and the clocks are those of release 1.0.
+The outline of release 1.1 differs from release 1.0's. Release 1.1 gives the
+pipeline register groups that load once per crossing their own clock gates,
+which removed their load multiplexers, and the outline of both levels was
+derived anew from the gated netlist. The partition became 749.28 x 1016.82 um
+(765.12 x 1035.72 um in 1.0) and the block 3118.56 x 1247.40 um (3175.20 x
+1270.08 um), so the partition placement, every pin position and the supply
+straps moved, and ``VDD`` lost one TopMetal2 strap. The sign-off feed points
+are written from the TopMetal2 straps of the final layout, the hand-off set
+adds shift-mode timing views at the slow and fast corners, and every SDC
+limits transitions to 0.75 ns on data and 0.25 ns on the clocks. The port
+list, the port budgets and the clocks are those of release 1.0.
 
 Views
 -----
 
 The views are built from the committed sources and the installed PDK, and
 none of them is committed. ``make signoff`` routes both levels to GDS, runs
-the sign-off command on each, and ends with ``make handoff``, which collects
-the views below in ``build/handoff`` from the final layouts of both levels
-and the sign-off runs' parasitics, together with a manifest that gives the
-checksum of every file, the commit and the runs. Release 1.3's set is built
-the same way by its own commit, into its worktree's ``build/handoff_wrap``.
+the sign-off command on each (configurations ``tcs_partition_compact`` and
+``tcs_top_compact``), and ends with ``make handoff``, which collects the
+views below in ``build/handoff`` from the final layouts of both levels and
+the sign-off runs' parasitics, together with a manifest that gives the
+checksum of every file, the commit and the runs. The hand-off set of release
+1.5 (GDS, LEF, Liberty, netlist, SPEF and SDC) therefore comes from the
+compact top and its partition. Release 1.3's set is built the same way by
+its own commit, into its worktree's ``build/handoff_wrap``, and release
+1.4's into ``build/release-1.4/build/handoff`` (``make signoff-1.4``).
 ``make handoff-check`` then loads the views as
 a chip would (the abstract and one corner's timing view under a wrapper, with
 the hand-off SDC of the mode). It compares every port's slack in the
@@ -155,7 +167,9 @@ Outline and pins
 ----------------
 
 The block is a 5:2 rectangle with the four partitions in a row along the
-south edge and the top's logic in a strip along the north edge.
+south edge and the top's logic in a strip along the north edge. The figures
+below are those of release 1.5. Release 1.4's die, for comparison, is
+3118.56 x 1247.40 um with partitions of 749.28 x 1016.82 um.
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +177,22 @@ south edge and the top's logic in a strip along the north edge.
    * - Item
      - Value
    * - Die
-     - 3118.56 x 1247.40 um
+     - 2939.04 x 1175.58 um (3,455,077 um2)
    * - Partitions
-     - 749.28 x 1016.82 um each, at y = 26.46 um
+     - 704.64 x 945.00 um each, at y = 26.46 um
    * - Partition x, orientation (from the west)
-     - 15.84 R0, 794.88 MY, 1573.92 R0, 2352.96 MY
+     - 15.36 R0, 749.76 MY, 1484.16 R0, 2218.56 MY
    * - Channels between partitions
      - 29.76 um
    * - Side margins
-     - 15.84 um west, 16.32 um east
+     - 15.36 um west, 15.84 um east
    * - Strip above the partitions
-     - 200.34 um, from the partitions' north edge at y = 1043.28 um up to
-       one row below the north edge, with rows from y = 1047.06 um
+     - 200.34 um, from the partitions' north edge at y = 971.46 um up to
+       one row below the north edge, with rows from y = 975.24 um
    * - Core
      - the die less one row along the south and north edges (y = 3.78 to
-       1243.62 um), so that no rail stands outside the outline. The rows
-       hold 6,497 sites, from the west to the east edge
+       1171.80 um), so that no rail stands outside the outline. The rows
+       hold 6,123 sites, from the west to the east edge
 
 Every signal pin is 0.20 by 0.72 um and sits on the die edge.
 
@@ -193,25 +207,27 @@ Every signal pin is 0.20 by 0.72 um and sits on the die edge.
      - south
      - Metal2
      - each pin directly below the partition pin that it feeds, so the links
-       come in partition order from the west (x = 38.40 to 3079.68 um).
-       Partitions 1 and 3 are mirrored, so within them the bit order runs
-       from east to west
+       come in partition order from the west (x = 33.12 to 2905.44 um).
+       Within a partition they are 5.28 um apart, except for three steps of
+       4.80 um, because each pin is snapped to a Metal2 track. Partitions 1
+       and 3 are mirrored, so within them the bit order runs from east to
+       west
    * - ``lane_strobe``, ``lane_data`` (225)
      - north
      - Metal4
-     - ``lane_strobe`` at x = 1344.00 um, then ``lane_data[0]`` to
-       ``[223]`` eastwards every 1.92 um, up to 1774.08 um
+     - ``lane_strobe`` at x = 1254.24 um, then ``lane_data[0]`` to
+       ``[223]`` eastwards every 1.92 um, up to 1684.32 um
    * - ``core_clk``, ``core_rst_n``, ``crossing_strobe``,
        ``counter_reset``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,
        ``ring_shift``, ``ring_update``, ``ring_out``
      - west
      - Metal3
-     - in this order from y = 1227.24 um downwards, about 4 um apart, down
-       to 1191.54 um
+     - in this order from y = 1155.42 um downwards, about 4 um apart, down
+       to 1119.72 um
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - east
      - Metal3
-     - in this order, bit 0 first, from y = 1227.24 um down to 1063.44 um
+     - in this order, bit 0 first, from y = 1155.42 um down to 991.62 um
 
 Both levels route their signals on Metal2 to TopMetal1, and Metal1 carries
 the cells' rails. TopMetal2 carries only the supply straps. The chip's own
@@ -225,7 +241,7 @@ The block has one supply, ``VDD`` and ``VSS``. The SRAM array supply
 run across the whole die, ``VDD`` and ``VSS`` each every 50.4 um, and reach
 the partitions' TopMetal1 straps through TopVia2. The two southmost straps
 are 2.5 um wide and the rest 10 um. All of them run from the west to the east
-die edge (x = 0 to 3118.56 um), and chip integration feeds every strap at
+die edge (x = 0 to 2939.04 um), and chip integration feeds every strap at
 both ends.
 
 .. list-table::
@@ -236,24 +252,25 @@ both ends.
      - Strap centres (y)
      - Feed points (x)
    * - ``VDD``
-     - 25
-     - 6.0 um (2.5 um wide), then 54.18 to 1213.38 um every 50.4 um
-     - 1.0 and 3117.56 um
+     - 24
+     - 6.0 um (2.5 um wide), then 54.18 to 1162.98 um every 50.4 um
+     - 1.0 and 2938.04 um
    * - ``VSS``
-     - 26
-     - 14.0 um (2.5 um wide), then 28.98 to 1238.58 um every 50.4 um
-     - 1.0 and 3117.56 um
+     - 24
+     - 14.0 um (2.5 um wide), then 28.98 to 1137.78 um every 50.4 um
+     - 1.0 and 2938.04 um
 
 The sign-off configuration feeds every strap at two points on its centre
 line, 1 um in from its west and east ends, where the chip's TopMetal2 should
 land.
 ``make feed-points`` writes the points into
 ``signoff/tcs_top.feed_points.toml`` from the TopMetal2 straps of the final
-layout, 50 points for ``VDD`` and 52 for ``VSS``, the two narrow straps at
-6.0 and 14.0 um included. ``make signoff`` runs ``make check-feed-points``,
+layout, 48 points for each net, the two narrow straps at 6.0 and 14.0 um
+included. Release 1.4's die had 25 ``VDD`` and 26 ``VSS`` straps, fed at
+x = 1.0 and 3117.56 um. ``make signoff`` runs ``make check-feed-points``,
 which fails when the file no longer matches the layout. For example, the
 ``VSS`` strap centred at 28.98 um is fed at (1.0, 28.98) and
-(3117.56, 28.98) um.
+(2938.04, 28.98) um.
 
 The sign-off IR analysis takes its sources at these points, and not along
 the whole strap that the pin covers. Feed the block on TopMetal2 only. The
@@ -284,22 +301,23 @@ the feed points comes on top.
      - 0.075%
      - 19.20 mW
 
-The figures come from the release run of 1.4 at the typical corner, over the
-workload's full-load stretch, which at 160 MHz carries up to a third more
-crossings per second than the 25 ns crossing allows (``runs/power-1.4.rst``);
-``runs/ir.rst`` gives the worst points of earlier releases. Added up, the
-levels drop at most 0.268% on VDD and 0.294% on VSS (0.218% and 0.233% in
-1.3). The sign-off limits of release 1.4 hold full-load power to 22.0 mW a
-partition and 109.7 mW for the block, SRAMs included, which are release
-1.1's 18.9 and 94.0 mW scaled by 160/137; those of 1.1 were a fifth of
-release 1.0's standard-cell power below its 21.96 and 110.80 mW.
+The figures come from the release run of 1.4, on its own outline, at the
+typical corner, over the workload's full-load stretch, which at 160 MHz
+carries up to a third more crossings per second than the 25 ns crossing allows
+(``runs/power-1.4.rst``); ``runs/ir.rst`` gives the worst points of earlier
+releases. Added up, the levels drop at most 0.268% on VDD and 0.294% on VSS
+(0.218% and 0.233% in 1.3). The sign-off limits of releases 1.4 and 1.5 hold
+full-load power to 22.0 mW a partition and 109.7 mW for the block, SRAMs
+included, which are release 1.1's 18.9 and 94.0 mW scaled by 160/137; those of
+1.1 were a fifth of release 1.0's standard-cell power below its 21.96 and
+110.80 mW.
 
 A flat DRC of release 1.0's block with the kit's deck reported 12,288
 ``metal1_pin_Offgrid`` markers inside the 12 SRAMs, and a flat DRC of the
 chip will report them too. They come from one Metal1 pin shape of the kit's
 SRAM cell ``RM_IHPSG13_1P_BLDRV``, which lies 1 nm off the 5 nm grid and is
 placed 256 times in each macro. The GDS of the macro is the kit's own,
-unchanged. Releases 1.1 to 1.4 hold the same 12 macros, and no flat DRC of
+unchanged. Releases 1.1 to 1.5 hold the same 12 macros, and no flat DRC of
 their blocks has been run. The block's sign-off reads the SRAMs as black boxes
 (0 markers at both levels in the release run).
 
@@ -314,7 +332,7 @@ Clocks
      - Shift mode
      - Relation
    * - ``core_clk``
-     - 160 MHz (6.25 ns) in release 1.4, 137 MHz (7.299 ns) in
+     - 160 MHz (6.25 ns) in releases 1.4 and 1.5, 137 MHz (7.299 ns) in
        release 1.3
      - 25 MHz (40 ns)
      -
@@ -462,8 +480,8 @@ shift simulation uses this sequence:
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Partition ``p``
 holds chains ``4p`` to ``4p+3``, and the top's own flops form chains 16 to
 19. The lengths below come from the stitch reports of the placed partition
-and top of the 1.1 layout at commit 7c377de, 9,598 flops in all, as in
-release 1.0.
+and top of release 1.5 at commit 61546fe, 9,598 flops in all, the same as
+in every release since 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +630,43 @@ builds such a change from a routed base and a change file that names the
 spares and the connections to cut and make, and ``make metal-eco-signoff``
 runs the level's sign-off with a frozen check against the base
 (``runs/release-1.2.rst`` records the trial at both levels on 1.2, and
-``runs/release-1.4.rst`` on the 1.4 layouts). Release 1.4 carries the same
-spare plan at both levels, with no spare used.
+``runs/release-1.4.rst`` on the 1.4 layouts). Releases 1.4 and 1.5 carry
+the same spare plan at both levels, with no spare used. In 1.5 the spare
+regions follow the compact outline.
+
+Release 1.5 derivative
+----------------------
+
+Release 1.5 is a new layout of both levels from release 1.4's RTL, so every
+mask is new. For the chip it differs from 1.4 in these points:
+
+* The outline is smaller. The block is 2939.04 x 1175.58 um, 11.2% less
+  than 1.4's 3,890,092 um2, and each partition 704.64 x 945.00 um, 12.6%
+  less than 1.4's 761,883 um2. The block keeps its 5:2 shape, the partitions
+  in a row along the south edge and the strip of 200.34 um along the north
+  edge.
+* Every pin keeps its edge, layer and order, but not its place (Outline and
+  pins above). The links still lie directly below the partition pins that
+  they feed, and the lane pins keep their pitch of 1.92 um in a band over
+  the channel between partitions 1 and 2. The west and east pins still start
+  20 um below the north corner.
+* The TopMetal2 straps keep their width and pitch and still run from edge
+  to edge, but there are 24 of each net and every feed point has moved
+  (Supplies above).
+* The ports, clocks, modes, reset behaviour, configuration load, latency and
+  the budgets outside the block (Port timing above) are those of 1.4.
+* Inside the block the partitions start at 61.6% utilization instead of
+  52%, which is the one requirement that the derivative changes (the
+  Specification, under Floorplan). Nothing of it is seen at the ports.
+* The sign-off configurations are ``tcs_partition_compact`` and
+  ``tcs_top_compact``. Their limits are 1.4's, except that the dies must
+  stay within 685,000 um2 for the partition and 3,500,000 um2 for the
+  block. The power, IR drop, slack and idle figures on this page are still
+  those of 1.4's release run.
+
+The chip must therefore place the block anew and plan its routing to the
+pins and its TopMetal2 feed from the new abstract. Release 1.5 does not drop
+in where 1.4 sits.
 
 Release 1.4 grade
 -----------------
@@ -627,8 +680,8 @@ every mask is new. For the chip it differs from 1.3 only in these points:
 * The budgets outside the block (Port timing above) and the ports, pin
   places, die area and TopMetal2 straps are those of 1.2 and 1.3, so the
   abstract has the same pins and supply shapes, and the chip's feed points
-  stay where they were. The project's pin check holds both levels to lists
-  generated from 1.2's release layouts.
+  stay where they were. In 1.4 the project's pin check held both levels to
+  lists generated from 1.2's release layouts.
 * Inside the block, the resets are bounded to 4.5 ns at the top and 1.5 ns
   in a partition, where 1.3 allowed one 7.299 ns cycle.
 * Full-load power is about 1.18 times 1.3's on the same workload, whose

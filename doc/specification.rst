@@ -7,8 +7,10 @@ cell, turn it into an 8-bit log code, find the cutoff bin that fills the output
 budget, and send the chosen cells in a 224-bit frame on up to seven 32-bit
 serializer lanes, exactly nine crossings after their inputs. The block is built
 on IHP SG13G2 with a 160 MHz core clock and a 20 MHz ring clock, as four
-instances of one hardened partition and a top level. Release 1.3, the
-137 MHz grade, is built from its own commit (see the README).
+instances of one hardened partition and a top level. Release 1.5 is the
+compact derivative of release 1.4, the same design in a smaller outline (see
+Floorplan). Release 1.3, the 137 MHz grade, and release 1.4 are built from
+their own commits (see the README).
 
 The ports, the frame, the ring map and the outcome of every collision are
 given in the interface page. This page explains how the design produces them:
@@ -923,12 +925,45 @@ packed cells and cutoff entries leave and return through its north edge. The
 outline of both levels is derived from a release's netlists, as shown below,
 and is a fixed setting of the layout for that release, so that chip
 integration can plan around it. A later netlist of the same release changes
-the utilization and not the outline. Release 1.1's clock gates removed the
-load multiplexers of most pipeline registers, and the partition's floorplan
-utilization on the 1.0 outline fell to 49.8%, out of its band. The outline of
-both levels was therefore derived anew from the first gated netlist, and it
-differs from release 1.0's (765.12 x 1035.72 um for the partition and
-3175.20 x 1270.08 um for the top).
+the utilization and not the outline.
+
+Release 1.5 is the compact derivative of release 1.4, for a chip that has
+less room for the block. It keeps 1.4's RTL, clocks and ports, and both
+outlines are derived anew to be at least 10% smaller. The partition die must
+stay within 685,000 um2 and the top's within 3,500,000 um2.
+
+The one requirement that release 1.5 changes is the partition's start
+utilization. Its partitions start at about 61.6% instead of 52%, and only in
+the compact configurations (``tcs_partition_compact`` and
+``tcs_top_compact``). At 52%, release 1.4's netlist (234,582 um2 of cells
+with scan flops, 151,467 um2 of SRAMs and 11,960.5 um2 of spares) needs a core
+of about 765,400 um2, which is more than the whole partition die goal.
+Releases 1.3 and 1.4 keep 52% and are built from their own commits
+(``make signoff-1.3``, ``make signoff-1.4``). Every other floorplan
+requirement stands: the 5:2 outline with the partitions in a row, links south
+in partition order, lanes north, ring and strobe west, channels of at most
+30 um, Metal1 to TopMetal1 in the partitions and the TopMetal2 supply at the
+top. So do all of 1.4's timing, power, IR, idle, latency and throughput
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.4
+   * - Partition start utilization (band)
+     - 61.6% (58 to 64%)
+     - 52% (50 to 54%)
+   * - Partition die
+     - 704.64 x 945.00 um (665,885 um2)
+     - 749.28 x 1016.82 um (761,883 um2)
+   * - Top die
+     - 2939.04 x 1175.58 um (3,455,077 um2)
+     - 3118.56 x 1247.40 um (3,890,092 um2)
+
+The partition die is 12.6% smaller and the top 11.2%. Layout figures of
+release 1.5 on this page come from the layouts built at commit 61546fe.
 
 Partition
 ~~~~~~~~~
@@ -936,14 +971,15 @@ Partition
 Outline
 ^^^^^^^
 
-We count every flop of the release's netlist as its scan twin, because the
-scan stage swaps them right after the floorplan, and add the three SRAMs. At
-52% utilization they need a core of 738,062 um2. Its height is 1.35 times its
-width, which makes the top come out at 5:2 with a strip of about 200 um (see
-Top). That gives a width of 739.40 um, rounded up to 1,541 sites of 0.48 um,
-and a height of 998.19 um, rounded up to 265 rows of 3.78 um. The die adds
-margins of about 4.8 um, rounded up to whole sites east and west and to whole
-rows south and north.
+We count every flop of the netlist as its scan twin, because the scan stage
+swaps them right after the floorplan, and add the three SRAMs and the spares.
+Release 1.4's netlist comes to 398,010 um2, which at 61.6% needs a core of
+646,120 um2. The core keeps a height of about 1.34 times its width, which
+makes the top come out at 5:2 with a strip of about 200 um (see Top). That
+gives a height of 930.5 um, taken as 246 rows of 3.78 um (929.88 um), and a
+width of 694.84 um, rounded up to 1,448 sites of 0.48 um (695.04 um). The die
+adds margins of about 4.8 um, in whole sites east and west and whole rows
+south and north.
 
 .. list-table::
    :header-rows: 1
@@ -951,21 +987,37 @@ rows south and north.
    * - Item
      - Value
    * - Cell area with scan flops
-     - 232,325 um2 (1,863 flops)
+     - 234,582 um2 (1,863 flops)
    * - SRAM area
      - 151,467 um2 (three macros)
+   * - Spare area
+     - 11,960.5 um2 (see Spare cells)
    * - Core
-     - 739.68 x 1001.70 um, from (4.80, 7.56)
+     - 695.04 x 929.88 um from (4.80, 7.56), 1,448 sites by 246 rows
+       (646,306 um2)
    * - Margins
      - 4.80 um east and west (10 sites), 7.56 um south and north (two rows)
    * - Die
-     - 749.28 x 1016.82 um (761,883 um2)
+     - 704.64 x 945.00 um (665,885 um2)
    * - Utilization
-     - 51.8%
+     - 61.6%
 
-The utilization is the figure that the floorplan reports for each netlist on
-this fixed core, counted in the same way. The floorplan check fails when it
-leaves its band (see Checks).
+The utilization is the figure that the floorplan check reports for each
+netlist on this fixed core, counted in the same way, and it must stay within
+a band of 58 to 64% (see Checks). The floorplan stage's own report gives
+59.7%, because the spares are added only after placement. The band is set by
+how far a later netlist can move on an outline that no longer changes.
+Release 1.1's clock gates, for example, took 16,740 um2 out of the partition,
+which is 2.6 points of this core.
+
+The clock tree, repair and hold cells come on top of the start figure. Cells
+and SRAMs after the ECO stage must stay at most 68% of the core, and the
+repair stages keep their cap of 70% (``-max_utilization 70``). On the
+compact layout the cells and SRAMs take 62.2% after global placement, 64.0%
+after detailed placement, 66.4% after the clock tree and 66.8% from global
+route on, which is 1.2 points (about 7,800 um2) under the budget. There is
+little room above the start, so every stage report gives the figure
+(``utilization_pct``), and a higher cap needs a written reason.
 
 SRAM columns
 ^^^^^^^^^^^^
@@ -1001,9 +1053,12 @@ depend on how the LEF is drawn.
 The channel between A and B is 50.84 um wide and holds rows for the read
 registers and hold cells of both columns. B and C stand back to back, 5.24 um
 apart, with no rows between them. Every macro keeps a 4 um halo free of rows.
-The columns run from y = 223.02 to 1007.50 um. The logic region east of the
-columns is about 486 um wide, and the band below them (215 um) holds the link
-input and router along the whole south edge.
+The columns run from y = 151.20 to 935.68 um, and column C's halo ends at
+x = 257.96 um. The logic region east of the columns is 441.88 um wide
+(410,895 um2, against 487,347 um2 in release 1.4). The band below the columns
+is 143.64 um tall, against 215 um in 1.4, and holds the link input and the
+router's crossbar, which global placement pulls there (see Placement and
+timing).
 
 Pins
 ^^^^
@@ -1018,20 +1073,31 @@ Pins
    * - ``link_data`` (128)
      - south
      - Metal2
-     - bit order from the west, 5.66 um apart, 20 um from the corners
+     - bit order from the west, one pin in the middle of each of 128 equal
+       slots between corner spaces of 15 um, (704.64 - 2 x 15) / 128 =
+       5.27 um apart
    * - ``hist_*``, ``cutoff_*``, ``packed_*`` (351)
-     - north, east half
+     - north, east of the middle
      - Metal4
-     - from the east corner inwards, 0.96 um apart
-   * - clocks, resets, crossing, enable, ring, scan (28)
+     - from x = 689.64 um westward to 353.64 um, exactly 0.96 um apart
+   * - clocks, resets, crossing, enable, ring, scan (29)
      - north, west of the middle
      - Metal4
-     - from the middle westwards, 4 um apart
+     - from x = 350.4 um westward to 266.4 um, 3.0 um apart
 
 The data buses sit on the east half as drawn. Partitions 1 and 3 are mirrored
 at the top, so in every pair the buses of both partitions face the channel
-between them, under the pair merge. The last control pin lies 12 um east of
-column C's halo.
+between them, under the pair merge and above the top's low-density rows. The
+east half of the north edge is 352.32 um long, and the 351 data pins need
+350 x 0.96 = 336.0 um. With 1.4's corner space of 20 um, four
+``packed_cells`` pins would land west of the middle (352.32 um), so the corner
+space is 15 um. The pitch of 0.96 um is two Metal4 tracks, so the placer's
+snap to the tracks moves every data pin alike.
+
+The control and scan pins start 1.9 um west of the middle and end 8.4 um east
+of column C's halo. Every pin lies on the track of its layer nearest its
+planned place, within 0.24 um, so the link pins stand 5.28 um apart with
+three steps of 4.80 um. No pin stands over a macro or its halo.
 
 Power grid
 ^^^^^^^^^^
@@ -1049,12 +1115,13 @@ to Metal5. The flow reads the bars of each placed macro and draws a Metal5 strap
 of the same width exactly over each one, with Via4 down to the bar. The
 TopMetal1 straps cross them, so the pitch must be at most half a column's
 width (32 um) for every column to be crossed by at least two straps of each
-net. ``VDD!`` and ``VDDARRAY!`` both connect to VDD.
+net. ``VDD!`` and ``VDDARRAY!`` both connect to VDD. The compact core carries
+55 TopMetal1 straps.
 
 Metal5 carries no supply outside the SRAMs. Straps there, parallel to the
 rails, left bands of rails without a via to TopMetal1 (the grid generator's
-PDN-0178), and Metal5 is more useful for signals. The static drop of this grid
-has not been analysed yet; the partition's share is 2.0%.
+PDN-0178), and Metal5 is more useful for signals. The partition's share of
+the static IR limit is 2.0%.
 
 Top
 ~~~
@@ -1065,15 +1132,15 @@ Outline
 The top's outline is the smallest 5:2 rectangle in whole rows that holds the
 four partitions. Its height must hold the south margin, a partition, a strip
 of at least 200 um and the north row that the core leaves out, 26.46 +
-1016.82 + 200 + 3.78 = 1247.06 um, or 330 rows (1247.40 um). Its width must
-hold the row of partitions, 4 x 749.28 + 3 x 29.76 = 3086.40 um, with side
-margins of at least 10 um, 3106.40 um in all, and 2.5 times the height gives
-3118.50 um, rounded up to 6,497 sites of 0.48 um (3118.56 um), so that the
-rows and the narrow supply straps reach the east edge. The row of partitions is centred on the site grid, and the strip
-takes the rest of the height. The core is the die less one row along the
-south and north edges (from y = 3.78 to 1243.62 um), because the Metal1 rails
-are centred on the rows' edges and the outer ones would otherwise stand
-0.22 um outside the die.
+945.00 + 200 + 3.78 = 1175.24 um, or 311 rows (1175.58 um). Its width must
+hold the row of partitions, 4 x 704.64 + 3 x 29.76 = 2907.84 um, with side
+margins of at least 10 um, 2927.84 um in all, and 2.5 times the height gives
+2938.95 um, rounded up to 6,123 sites of 0.48 um (2939.04 um), so that the
+rows and the narrow supply straps reach the east edge. The row of partitions
+is centred on the site grid, and the strip takes the rest of the height. The
+core is the die less one row along the south and north edges (from y = 3.78
+to 1171.80 um), because the Metal1 rails are centred on the rows' edges and
+the outer ones would otherwise stand 0.22 um outside the die.
 
 .. list-table::
    :header-rows: 1
@@ -1081,18 +1148,20 @@ are centred on the rows' edges and the outer ones would otherwise stand
    * - Item
      - Value
    * - Partition
-     - 749.28 x 1016.82 um
+     - 704.64 x 945.00 um
+   * - Partition x, orientation (from the west)
+     - 15.36 R0, 749.76 MY, 1484.16 R0, 2218.56 MY, all at y = 26.46 um
    * - Channels
      - 29.76 um (three)
    * - South margin
      - 26.46 um (seven rows, six of them in the core, for the link port
        buffers)
    * - Side margins
-     - 15.84 um west, 16.26 um east
+     - 15.36 um west, 15.84 um east
    * - Strip
      - 200.34 um in the core
    * - Die
-     - 3118.56 x 1247.40 um (5:2, 3,890,092 um2)
+     - 2939.04 x 1175.58 um (5:2, 3,455,077 um2)
 
 The floorplan places the row from the size in the partition's abstract and
 stops with an error when the row with its channels and side margins is wider
@@ -1111,6 +1180,10 @@ the routed top still left four edges over the limit.
 Strip
 ^^^^^
 
+The strip keeps 1.4's height of 200.34 um and the same cells, and it is 5.8%
+narrower. The paths between the partitions and the strip get shorter with
+the partitions.
+
 The units of the top are placed freely in the strip, which pulls each one
 between the partition pins and the registers it joins. Release 1.0 kept each
 unit's registers in a region of the strip, found by the prefix of their
@@ -1124,7 +1197,7 @@ route. The flow therefore makes no regions.
 
 The lane pins still follow a band of the strip above the middle channel, as
 wide as the cells of ``u_cutoff`` and ``u_frame`` need at 45% density over
-the strip's height: 987 cells, from x = 1291.20 to 1826.40 um.
+the strip's height: 987 cells, from x = 1201.44 to 1736.64 um.
 
 Pins
 ^^^^
@@ -1133,12 +1206,12 @@ Each ``link_data`` pin lies on the south edge directly below the partition pin
 it feeds, found from the placed instance, so the links come in partition order
 and, within a mirrored partition, in its mirrored bit order. The 225 lane pins
 (``lane_strobe`` first) are spread over the width of that band on the north
-edge, 1.92 um apart on Metal4, so that the lane registers
-reach them upwards. Packed at 1.44 um, they drew the lane wires along the
-north edge, where a trial global route found the strip's worst congestion.
-Clocks, resets, strobe, counter reset and ring are on the west edge and the
-scan ports on the east edge, on Metal3, 4 um apart from 20 um below the north
-corner.
+edge, 1.92 um apart on Metal4 (x = 1254.24 to 1684.32 um), so that the lane
+registers reach them upwards. Packed at 1.44 um, they drew the lane wires
+along the north edge, where a trial global route found the strip's worst
+congestion. Clocks, resets, strobe, counter reset and ring are on the west
+edge and the scan ports on the east edge, on Metal3, 4 um apart from 20 um
+below the north corner.
 
 Power grid
 ^^^^^^^^^^
@@ -1147,13 +1220,15 @@ TopMetal2 straps, 10 um wide with VDD and VSS each every 50.4 um, run across
 the whole die and over the partitions, where TopVia2 joins them to the
 partitions' TopMetal1 straps. They end on the west and east die edges, where
 chip integration feeds the block, and the top's IR analysis takes its sources
-near their ends (see Checks). Metal1 rails in the south margin and the strip reach TopMetal2 through
-TopMetal1 straps, 4 um wide every 50.4 um. One VDD and VSS pair of TopMetal1
-straps also runs down the middle of each channel. Without them the strip's grid
-and the south margin's grid were cut off from the straps over the partitions,
-because TopMetal2 runs parallel to both. The grid generator warns (PDN-0110)
-where a TopMetal2 strap only grazes the end of a partition strap; these spots
-need no via.
+near their ends (see Checks). The compact die holds 24 straps of each net,
+the two 2.5 um wide pieces that the grid generator leaves in the south margin
+included. Metal1 rails in the south margin and the strip reach TopMetal2
+through TopMetal1 straps, 4 um wide every 50.4 um. One VDD and VSS pair of
+TopMetal1 straps also runs down the middle of each channel. Without them the
+strip's grid and the south margin's grid were cut off from the straps over
+the partitions, because TopMetal2 runs parallel to both. The grid generator
+warns (PDN-0110) where a TopMetal2 strap only grazes the end of a partition
+strap; these spots need no via.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1169,7 +1244,7 @@ Capacity and mix
 The spares stand in clusters. A change of about 40 gates and 8 registers in
 one region, with the buffers and delay cells that its timing and hold repair
 needs, is built from the clusters nearest to it: four neighbouring clusters
-(a 2 x 2 window of the grid, about 243 x 286 um in the partition's east
+(a 2 x 2 window of the grid, about 221 x 266 um in the partition's east
 field) hold 8 flops, 52 gates (20 of them inverters and buffers), 4 delay
 cells and 4 clock gates. Every type is a kit cell that the design already
 uses, the flop is the design's scan flop with asynchronous reset, and the
@@ -1264,45 +1339,57 @@ legalization has spread each cluster, and fails beyond the region's limit.
      - Grid
      - Pitch (um)
      - Geometric reach (um)
+     - Measured reach (um)
    * - partition
      - east field, from column C's halo to the core's east edge
-     - 257.96 to 744.48 x 7.56 to 1009.26
+     - 257.96 to 699.84 x 7.56 to 937.44
      - 4 x 7
-     - 121.63 x 143.10
-     - 93.9
+     - 110.47 x 132.84
+     - 86.4
+     - 84.4
    * - partition
      - south band, under the SRAM columns
-     - 4.80 to 257.96 x 7.56 to 219.02
+     - 4.80 to 257.96 x 7.56 to 147.20
      - 2 x 2
-     - 126.58 x 105.73
-     - 82.5
+     - 126.58 x 69.82
+     - 72.3
+     - 69.5
    * - partition
      - A-B channel, between the halos of columns A and B
-     - 73.16 to 116.00 x 227.02 to 1003.38
+     - 73.16 to 116.00 x 155.20 to 931.44
      - 1 x 4
-     - 42.84 x 194.09
+     - 42.84 x 194.06
      - 99.4
+     - 97.8
    * - top
      - north strip, above the pin-escape rows
-     - 0 to 3118.56 x 1057.02 to 1243.62
+     - 0 to 2939.04 x 985.20 to 1171.80
      - 22 x 2
-     - 141.75 x 93.30
-     - 84.9 (93.1 from the pin-escape rows)
+     - 133.59 x 93.30
+     - 81.5 (90.0 from the pin-escape rows)
+     - 82.8
    * - top
      - south margin, under the partitions' halo
-     - 0 to 3118.56 x 3.78 to 24.06
+     - 0 to 2939.04 x 3.78 to 24.06
      - 16 x 1
-     - 194.91 x 20.28
-     - 98.0
+     - 183.69 x 20.28
+     - 92.4
+     - 84.1
+
+The limit is 105 um in every region, about 100 um with 5 um for the spread
+of a legalized cluster (``spare_reach`` in the settings). The measured reach
+is that of the final compact layouts (``make check-spares``).
 
 No spare stands in the channels between the partitions, in the pin-escape
 rows above them, or in an SRAM halo. The channels and side margins of the
 top have no rows, and the top's registers lie in the strip and the south
-margin only (2,132 and 14 of them in release 1.1).
+margin only (2,218 and 19 of them on the compact layout). Of the strip's, 91
+stand in the pin-escape rows, at most 8.1 um below the north strip region,
+and the check takes them to its clusters.
 
 The A-B channel holds the read registers of columns A and B. Its nearest
-clusters would otherwise lie in the east field, about 225 um east of the
-channel, and in the south band, up to 780 um below its north end. The
+clusters would otherwise lie in the east field, about 220 um east of the
+channel, and in the south band, up to about 820 um below its north end. The
 channel's rows carried 19,860 um2 of cells in 33,587 um2 of rows in release
 1.1 (59%, the SRAM pins' nets and the write data's hold cells), so the
 channel gets its own column of four clusters, 1,103 um2 together, which
@@ -1316,14 +1403,13 @@ change of a few registers can afford.
 Budget
 ^^^^^^
 
-The partition's spares take at most 12,000 um2, so that its floorplan
-utilization stays inside 50 to 54% on the 1.1 outline; there is no outline
-fallback. Its 36 clusters take 32 x 339.29 + 4 x 275.79 = 11,960.5 um2,
-which raises the floorplan utilization from 51.8% to 53.4% of the core
-(740,938 um2). The top's 60 clusters take 20,357.6 um2 of its existing rows,
-on the 1.1 outline: its strip's rows were 49% full in release 1.1 (294,002
-um2 of cells) and its south margin's 10%. The floorplan check counts the
-spare area into the utilization that it reports (see Checks).
+The partition's spares take at most 12,000 um2 (``spare_budget_um2``). Its
+36 clusters take 32 x 339.29 + 4 x 275.79 = 11,960.5 um2, or 1.9 points of
+the compact core, and they are part of its start utilization of 61.6%. The
+top's 60 clusters take 20,357.6 um2 of its own rows, within a budget of
+24,000 um2. Both levels carry release 1.2's mix and budget unchanged. The
+floorplan check counts the spare area into the utilization that it reports
+(see Checks).
 
 Naming and hook-up
 ^^^^^^^^^^^^^^^^^^
@@ -1415,6 +1501,25 @@ the chains are stitched, detailed placement repairs the design again, then
 setup, and legalizes. Timing is read at the slow corner with placement
 parasitics, ideal clocks, the SDC's uncertainty and the 5% derates.
 
+In the compact partition the logic region fills its rows to about the
+density target, and its south end is where the router's crossbar crowds. The
+partition's one recorded global-route overflow, in release 1.0, lay among
+the router's multiplexers there, at about (403, 130) um. Global placement therefore
+runs with a partial placement blockage of 40% over that end of the logic
+region (x = 257.96 to 699.84 um, y = 7.56 to 151.20 um, up to the foot of
+the SRAM columns, ``place_blockages`` in the settings). It pulls the link
+input and the crossbar west into the band under the columns. The blockage is
+removed right after global placement, because the detailed placer treats a
+partial blockage as a full one, and on the first try it emptied that end of
+the region.
+
+A trial of the same netlist without the blockage also routed globally
+without overflow, but gcells of the south end at about x = 300 to 500 um and
+y = 43 to 130 um reached 90% of their capacity or more. With the blockage
+they stay at 60 to 80%. ``make congestion_map LEVEL=tcs_partition`` writes a
+text map of a level's last global route. Global route of the compact
+partition found no overflow, with setup at +0.276 ns and hold at +0.062 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -1426,53 +1531,44 @@ parasitics, ideal clocks, the SDC's uncertainty and the 5% derates.
      - Utilization
    * - partition
      - global placement
-     - 0.560
+     - 0.244
      - 0.000
-     - -0.665
-     - 53.7%
+     - -0.690
+     - 62.2%
    * - partition
      - detailed placement
-     - 0.972
+     - 0.239
      - 0.000
-     - -0.654
-     - 53.5%
+     - -0.692
+     - 64.0%
    * - top
      - global placement
-     - -3.445
-     - -10.296
-     - 0.204
+     - -1.347
+     - -8.749
+     - 0.247
      - 85.3% (with the partitions)
    * - top
      - detailed placement
-     - 1.708
+     - 0.981
      - 0.000
-     - 0.204
-     - 85.2%
+     - 0.247
+     - 85.9%
 
-The target for the first placement is a WNS of -0.365 ns or better. The
-partition meets it at both stages and the top after detailed placement, but the
-top's figure after global placement is not yet stable. The last three runs of
-the top, as the scripts, netlists and partition views changed, gave -0.182,
-0.447 and -3.445 ns after global placement. The last change between the second
-and third was only the spreading of the lane pins. Detailed placement met
-timing in all three (1.933, 1.271 and 1.708 ns). The release run of the
-current RTL gave -0.973 ns after global placement, on the pair merge's adder
-of a histogram bin from partition 3, and +1.162 ns after detailed placement.
+The figures are those of the compact layouts at commit 61546fe. The target
+for the first placement is a WNS of -0.365 ns or better. The partition meets
+it at both stages and the top after detailed placement, but the top's figure
+after global placement is not stable. On release 1.4's outline it moved between
+-3.445 and +0.447 ns from run to run as the scripts, netlists and partition
+views changed, while detailed placement always met timing. On the compact
+top the worst path after global placement runs from partition 0's
+``packed_count`` into the west pair's list merge, where an ``a221oi_1``
+drives 76 fF with a 1.52 ns edge, and the repair of detailed placement
+clears it.
 
-The partition's worst path after global placement is the read of SRAM B
-(5.47 ns access, derated) into a read register behind two buffers and 0.06 pF
-of wire. After detailed placement the worst path runs from the read registers
-into the selector. At the top, the five failing endpoints of the last run are
-the adder of histogram bin 31 in the west pair, fed from partition 0's
-``hist_bins[155]`` to ``[159]``: the placer stretched the adder's gates, each of
-which drives 0.10 to 0.17 pF with slews of 1 to 1.8 ns, under the cells' slew
-limit, so repair of slew and load leaves them and repair of setup then sizes
-them away. In the run before, the worst path carried the east pair's histogram
-from its region across the strip to the cutoff unit through ``sg13g2_buf_1``
-repeaters.
-The hold misses in the partition are the write data
-into the SRAMs' ``A_DIN`` pins, which need about 1 ns of hold. They are left
-for hold repair behind the clock tree.
+The partition's worst path after both placement stages is the read of SRAM B
+(5.42 ns access, derated) straight into its read register. The hold misses
+in the partition are the write data into the SRAMs' ``A_DIN`` pins, which
+need about 1 ns of hold. They are left for hold repair behind the clock tree.
 
 Detailed placement first moves every clock gate to the middle of the flops
 and gates that it clocks. The placer does not weigh the gated clock nets, so
@@ -1516,6 +1612,34 @@ flow scripts' IHP SG13G2 platform, which were fitted to extracted layouts. All
 figures here rest on those estimates, and the top's on the partition's timing
 view written from the placed partition with ideal clocks.
 
+SRAM clock branches
+^^^^^^^^^^^^^^^^^^^
+
+The tree builder clusters sinks by place, and it grouped each SRAM's clock
+pin with registers far from the macro. The macro clock then came about
+0.2 ns after its read register's (slow corner, derated). A late macro clock
+takes that time straight off the SRAM read, the tightest path of the
+partition, which release 1.4 signed off at +0.040 ns.
+
+After the tree is built, ``flow/cts.tcl`` gives each macro a clock branch of
+its own. It traces the macro's ``A_CLK`` and the clock pin of its read
+register (the register that ``A_DOUT[0]`` reaches through repeaters) back
+towards the root, takes the last net that both paths share, and drives
+``A_CLK`` from one ``sg13g2_buf_8`` on that net, placed at the net's driver.
+Tree buffers left without a load are removed (five in the compact
+partition). Because the branch leaves the tree where the register's path
+does, the shared part of the path keeps its pessimism credit, which was
+0.108 ns on 1.4's read. A branch taken from the root would lose that credit.
+The top has no SRAMs, so its settings name no buffer.
+
+On the final compact partition, with the flow's extraction at the slow
+corner, the macro clocks arrive 0.56 to 0.72 ns before those of their read
+registers, and the reads of banks 0, 1 and 2 have +0.71, +0.78 and +0.83 ns
+of setup slack. The early macro clock also eases hold into the macros: hold
+repair behind the tree adds 265 buffers, where a build without the branches
+added 443. The writes into the macros keep at least 4.06 ns of setup slack,
+and +0.07 ns of hold at the fast corner.
+
 Checks
 ~~~~~~
 
@@ -1535,7 +1659,13 @@ check_floorplan_selftest`` runs it on a partition spoiled by
 ``tests/cases/floorplan_bad.tcl``, the floorplan of a netlist grown by 400
 flops (``tests/cases/floorplan_grown.tcl``) and settings from
 ``tests/cases/floorplan_bad_settings.tcl``, and fails unless the check reports
-each spoiled item. With ``LEVEL=tcs_top`` it runs the check on the placed top
+each spoiled item. Four more partition cases must each fail their own line:
+the westmost data pin moved 6 um west of the middle
+(``tests/cases/floorplan_data_pin_west.tcl``), the westmost control pin moved
+over column C's halo (``tests/cases/floorplan_pin_over_halo.tcl``), the
+compact floorplan held to release 1.4's target and band of 50 to 54%
+(``tests/cases/floorplan_release_1_4_band.tcl``), and the grown netlist, at
+65.5%, against the band of 58 to 64%. With ``LEVEL=tcs_top`` it runs the check on the placed top
 with an outline one row taller in its settings
 (``tests/cases/floorplan_bad_top_settings.tcl``). ``make signoff`` runs the
 check and its failing cases at both levels on the final build, before the
@@ -1559,9 +1689,10 @@ that comparison on the points of release 1.0
      - die and core as in the settings
      - die and core as in the settings
    * - Utilization
-     - 52% in the settings, 50 to 54% at the floorplan (cells with every flop
-       as its scan twin, the spares of the placed layout and the SRAMs, over
-       the core)
+     - the setting (61.6%) and the figure at the floorplan (cells with every
+       flop as its scan twin, the spares of the placed layout and the SRAMs,
+       over the core) both within the settings' ``utilization_band`` (58 to
+       64%). Settings without a band of two ascending figures fail
      - the spares' area reported
    * - Keep-out
      - no cell within 4 um of an SRAM
@@ -1573,7 +1704,8 @@ that comparison on the points of release 1.0
      - R0, MY, R0, MY from the west, channels at most 30 um, one row with a
        south margin of 20 to 30 um, 5:2 outline
    * - Pins
-     - links south in bit order, all else north, buses on the east half
+     - links south in bit order, all else north, data pins east of the
+       middle, no pin over a macro or its halo
      - links within 1 um below their partition pins, lanes north, scan east,
        the rest west
    * - Layers
@@ -1694,11 +1826,35 @@ either figure, so the check fails when a clock is not propagated, a figure is
 missing, or a register clock pin has no clock. The selftest opens the clock
 pin of one link register.
 
-*Partition row.* On the top the check requires four partitions in one row,
-channels between neighbours of at most 30 um, and every link pin and link
-port on the south edge. On the partition it reports the utilization setting,
-which must be 52%, and the final utilization of cells and SRAMs over the core.
-The selftest moves the last partition 10 um east.
+*Partition row.* On the top the check (``make check-channels``) requires
+four partitions in one row, channels between neighbours of at most 30 um,
+and every link pin and link port on the south edge. On the partition it
+reads the utilization setting, its band and the ECO budget from the
+settings, and fails when the setting leaves the band or when the final cells
+and SRAMs take more of the core than the budget of 68%. The selftest moves
+the last partition 10 um east, and holds the final partition to a budget of
+55% (``tests/cases/channels_tight_budget.tcl``).
+
+*Pin plan.* ``make check-pins`` (``scripts/pin_plan.py``) holds the final
+DEFs of both levels to ``flow/pins/plan.toml``. The plan gives each level's
+die, each row of pins with its edge, layer, order and pitch, and the supply
+straps with their layer, width, pitch and ends. It holds the data pins to
+exactly 0.96 um and east of the middle, the control pins east of column C's
+halo, and the lane pins inside their band at one pitch. At the top it also
+gives the partitions' places and orientations, and each link pin must lie
+within 1 um of the partition pin above it, read from the partition's
+abstract. A pin may stand up to half a track from its planned place, because
+the placer snaps it to a track. Both levels are checked before the target
+fails, so one run shows every miss. ``make check-pins-selftest`` spoils
+copies of the final DEFs with ``tests/cases/pins_spoil.py`` and must see the
+check fail with the case's own line on each of ten: in the partition a data
+pin west of the middle, two control pins swapped, a link pin on Metal3, a
+missing scan pin, a die one site wider, a cut DEF and a missing DEF, and at
+the top a link pin 1.44 um off its partition pin, a VSS strap moved by 4 um
+and a VDD strap cut 100 um short. The final DEFs themselves must pass.
+``make signoff`` runs the check and its selftest. It replaces release 1.4's
+comparison with pin lists written from release 1.2's layouts, which the
+compact outline no longer matches.
 
 A trial global route of both placed levels, outside the flow, with half of
 Metal2 and 30% of Metal3 to TopMetal1 held back, found 48 gcell edges over that
