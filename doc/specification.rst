@@ -863,7 +863,29 @@ margin.
 
 The partition's share is the 6.25 ns period less the budget and the 0.25 ns
 setup uncertainty. We split each path from the 137 MHz grade's layouts, timed
-at 6.25 ns before any change (the 1.4 timing record).
+at 6.25 ns before any change (the 1.4 timing record), and timed the split
+again on the compact layouts of release 1.5 (``make timing-groups``, flat top
+at the slow corner, the flow's extraction). Every path still fits both shares
+with room, so the budgets stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's share, used of budget
+     - Partition's share, used of budget
+   * - links into the link registers (partition alone)
+     - port buffer and wire
+     - 0.76 of 3.0 ns
+   * - crossing control to partition 3 (``crossing_index``)
+     - 2.96 of 3.5 ns
+     - 1.49 of 2.5 ns
+   * - ``packed_count`` to the west pair merge
+     - 4.03 of 4.3 ns
+     - 0.72 of 1.7 ns
+   * - west pins to partition 3's reset synchronizers
+     - 2.57 of 4.5 ns
+     - 0.47 of 1.5 ns
 
 The links enter the top on its south edge directly below the partition's own
 link pins. The top adds only a port buffer and about 25 um of wire, for which
