@@ -547,3 +547,73 @@ in the README.
        ``rtl/`` must equal.
      - ``make signoff-1.3`` from a clean clone, ``make check-reference``
        and its failing case
+
+Release 1.5 review
+------------------
+
+The plan for release 1.5 puts release 1.4's function, bench and 160 MHz
+grade into an outline at least 10% smaller at each level, with the SRAM
+columns kept, new pin places on the same edges and a clock of the macros'
+own for the SRAM read. It was read before it was built, mainly against the
+budgets. Release 1.4 is built from its own commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The plan changed a requirement without saying so: at 52% the 1.4
+       netlist needs a 765,300 um2 core, more than the whole die goal, and
+       the floorplan check fails anything outside 50 to 54%.
+     - serious
+     - The specification, the README and the integration notes state that
+       the compact configurations start at 61.6%, the one requirement the
+       derivative changes, with its reason. 1.3 and 1.4 keep 52%. The
+       floorplan and channel checks read the band from each
+       configuration's settings.
+     - ``make check_floorplan_selftest LEVEL=tcs_partition``: the compact
+       floorplan fails against 1.4's band
+       (``tests/cases/floorplan_release_1_4_band.tcl``) and a grown netlist
+       fails the 58 to 64% band (``tests/cases/floorplan_grown.tcl``)
+   * - The north-edge data pins don't fit on the east half: four
+       ``packed_cells`` pins would land west of the middle.
+     - serious
+     - A 15 um corner space, the 351 data pins at a fixed 0.96 um from
+       x = 689.64 to 353.64 um, and the 29 control and scan pins at 3.0 um
+       from x = 350.4 to 266.4 um, clear of column C's halo at 257.96 um.
+     - the floorplan check's pin sides and its new line for pins over a
+       macro or halo, with ``tests/cases/floorplan_data_pin_west.tcl`` and
+       ``tests/cases/floorplan_pin_over_halo.tcl``; ``make check-pins``
+       against ``flow/pins/plan.toml`` and its ten failing layouts
+   * - The utilization figure, its floor and its count were wrong, and the
+       tree, repair and hold cells leave about 19,600 um2 under the repair
+       cap.
+     - serious
+     - 61.6% stated, a band of 58 to 64%, and a budget of 68% for cells and
+       SRAMs after the ECO stage. The figure is read at every stage: 66.8%
+       from global route to the final layout, so the cap stayed at 70%.
+     - the stage table in ``runs/timing-1.5.rst``; ``make check-channels``
+       with ``tests/cases/channels_tight_budget.tcl``
+   * - The congestion risk was placed in the wrong region: the logic
+       region's south end, not the band under the columns.
+     - moderate
+     - A 40% partial blockage over the south end steers global placement,
+       and is removed before detailed placement, which treats it as full.
+       The first compact run was the partition's placement and global
+       route, judged before routing.
+     - ``runs/timing-1.5.rst`` (First placement and global route), with the
+       congestion maps of runs with and without the blockage
+   * - The SRAM read plan misread its starting figure: a branch split early
+       loses the shared path's credit and leaves the read worse.
+     - serious
+     - Each macro gets one buffer from the last node that it shares with
+       its read register, so the shared path keeps its credit. The lead
+       without derates is 0.56 to 0.69 ns, the reads have +0.71 to
+       +0.83 ns on the flow's extraction and the writes over 4 ns, with
+       write hold at +0.067 ns or more at the fast corner.
+     - ``make timing-groups`` (each bank's read, write and clock lead),
+       before and after in ``runs/timing-1.5.rst``, and both levels'
+       sign-off
