@@ -25,8 +25,8 @@ lane ``j`` occupies ``lane_data[32*j+31:32*j]``.
      - in
      - 1
      -
-     - core clock, 160 MHz (6.25 ns) in release 1.4, 137 MHz (7.299 ns)
-       in release 1.3
+     - core clock, 160 MHz (6.25 ns) in releases 1.4 and 1.5, 137 MHz
+       (7.299 ns) in release 1.3
    * - ``core_rst_n``
      - in
      - 1
