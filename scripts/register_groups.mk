@@ -75,8 +75,8 @@ register-groups-selftest:
 # Each level's table beside another grade's or release's, which an earlier
 # register-groups run wrote into GROUPS_BESIDE (with its own GROUPS).
 GROUPS_BESIDE ?=
-GROUPS_BESIDE_LABEL ?= 1.3
-GROUPS_LABEL ?= 1.4
+GROUPS_BESIDE_LABEL ?= 1.4
+GROUPS_LABEL ?= 1.5
 .PHONY: register-groups-compare
 register-groups-compare:
 	test -n "$(GROUPS_BESIDE)" || { echo "register-groups-compare: FAIL, GROUPS_BESIDE names no earlier table folder"; exit 1; }
