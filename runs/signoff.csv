@@ -45,6 +45,29 @@ tcs_partition_160,setup_slack_ns,0.039531
 tcs_partition_160,synth_cells,13857
 tcs_partition_160,timed_endpoints,12241
 tcs_partition_160,wire_length_um,854950
+tcs_partition_compact,bench_busy_end_ns,70147
+tcs_partition_compact,bench_busy_start_ns,51179
+tcs_partition_compact,bench_cycles,11224
+tcs_partition_compact,bench_frames_latency_9,920
+tcs_partition_compact,bench_frames_latency_total,920
+tcs_partition_compact,bench_idle_end_ns,50704
+tcs_partition_compact,bench_idle_start_ns,48829
+tcs_partition_compact,bench_latency_max_crossings,9
+tcs_partition_compact,bench_latency_min_crossings,9
+tcs_partition_compact,bench_throughput,64
+tcs_partition_compact,cell_area_um2,280383
+tcs_partition_compact,core_area_um2,646304
+tcs_partition_compact,die_area_um2,665885
+tcs_partition_compact,excepted_endpoints,986
+tcs_partition_compact,exceptions,10
+tcs_partition_compact,hold_slack_ns,0.052997
+tcs_partition_compact,max_delays_ns,47.75
+tcs_partition_compact,period_ns,6.25
+tcs_partition_compact,power_mw,19.3593
+tcs_partition_compact,setup_slack_ns,0.440137
+tcs_partition_compact,synth_cells,13857
+tcs_partition_compact,timed_endpoints,12241
+tcs_partition_compact,wire_length_um,880891
 tcs_top,bench_busy_end_ns,73644
 tcs_top,bench_busy_start_ns,51479
 tcs_top,bench_cycles,10090
@@ -91,6 +114,29 @@ tcs_top_160,setup_slack_ns,0.513662
 tcs_top_160,synth_cells,12491
 tcs_top_160,timed_endpoints,14688
 tcs_top_160,wire_length_um,2.0902e+06
+tcs_top_compact,bench_busy_end_ns,70147
+tcs_top_compact,bench_busy_start_ns,51179
+tcs_top_compact,bench_cycles,11224
+tcs_top_compact,bench_frames_latency_9,920
+tcs_top_compact,bench_frames_latency_total,920
+tcs_top_compact,bench_idle_end_ns,50704
+tcs_top_compact,bench_idle_start_ns,48829
+tcs_top_compact,bench_latency_max_crossings,9
+tcs_top_compact,bench_latency_min_crossings,9
+tcs_top_compact,bench_throughput,64
+tcs_top_compact,cell_area_um2,323703
+tcs_top_compact,core_area_um2,3.43286e+06
+tcs_top_compact,die_area_um2,3.45508e+06
+tcs_top_compact,excepted_endpoints,72
+tcs_top_compact,exceptions,12
+tcs_top_compact,hold_slack_ns,0.070073
+tcs_top_compact,max_delays_ns,50.75
+tcs_top_compact,period_ns,6.25
+tcs_top_compact,power_mw,92.2354
+tcs_top_compact,setup_slack_ns,0.542888
+tcs_top_compact,synth_cells,13030
+tcs_top_compact,timed_endpoints,14688
+tcs_top_compact,wire_length_um,1.94967e+06
 tcs_top_wrap,bench_busy_end_ns,73644
 tcs_top_wrap,bench_busy_start_ns,51479
 tcs_top_wrap,bench_cycles,10090
