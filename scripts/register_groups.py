@@ -220,7 +220,7 @@ def read_loads(path, level, instance):
 
 FLOP_CELL = re.compile(r"^sg13g2_(s?df\w*|dlh\w*|dll\w*)$")
 GATE_CELL = re.compile(r"^sg13g2_s?lgcp\w*$")
-CLOCK_BUFFER = re.compile(r"^(clkbuf|clkload|cts|clock_gate_drive)")
+CLOCK_BUFFER = re.compile(r"^(clkbuf|clkload|cts|clock_gate_drive|sram_clock_buffer)")
 
 
 def cell_kind(instance, cell):
