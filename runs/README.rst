@@ -403,6 +403,66 @@ the macros.
      - 0
      - 0
      - 327,274
+   * - `Timing of 1.5 <timing-1.5.rst>`_, first compact placement
+     - working tree before e1f6881, the blockage kept through detailed placement
+     - partition
+     - global route, stopped at the gate
+     - -0.108
+     - -0.108
+     - +0.090
+     - 3
+     -
+     - about 283,500 (67.3% with the SRAMs)
+   * - `Timing of 1.5 <timing-1.5.rst>`_, blockage for global placement only
+     - 61546fe
+     - partition
+     - final, with the macros' clock branches
+     - +0.348
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 280,383
+   * - `Timing of 1.5 <timing-1.5.rst>`_, without the blockage (trial)
+     - 61546fe, blockage removed in a copy
+     - partition
+     - detailed route
+     - +0.332
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - about 278,300 (66.5% with the SRAMs)
+   * - `Release 1.5 <release-1.5.rst>`_
+     - 458761c
+     - partition
+     - release run, SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 280,383
+   * - `Release 1.5 <release-1.5.rst>`_
+     - 458761c
+     - top
+     - release run, SIGNOFF PASS
+     - +0.543
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 323,703
+   * - `Release 1.5 <release-1.5.rst>`_, release 1.4 rebuilt
+     - 3b83845 by ``make signoff-1.4`` from a5708ab
+     - both
+     - SIGNOFF PASS at both levels, every figure equal to 1.4's
+     - +0.040, +0.514
+     - 0
+     - +0.102, +0.103
+     - 0
+     - 0
+     - 281,306, 327,274
 
 Other records:
 
@@ -443,3 +503,8 @@ Other records:
   group at 6.25 ns, the first 6.25 ns layouts, the first release run and
   the clock slew repair it led to, the release run, the release runs of the
   sign-off command, and the power by register group beside 1.3's.
+* `Release 1.5 <release-1.5.rst>`_, `Timing of 1.5 <timing-1.5.rst>`_ and
+  `Power 1.5 <power-1.5.rst>`_: the compact derivative, its first placement
+  and global route with and without the blockage, the macros' own clock
+  branches, the release run, release 1.4 rebuilt from its commit, and the
+  power by register group beside 1.4's and at the real crossing rate.
