@@ -169,6 +169,35 @@ and 0.223 ns at the top against 0.25 ns, and data edges of 0.628 and
 partition's east field, south band and A-B channel, and 82.8 and 84.1 um in
 the top's strip and south margin, against 105 um.
 
+Release runs of the sign-off command
+------------------------------------
+
+``make signoff-release`` ran the sign-off command's release run of both
+configurations on the release build, after ``make signoff``. At a release
+run only the design's own bench counts for the mutant bars:
+
+::
+
+    SIGNOFF PASS tcs_partition_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL tcs_top_compact (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, faults
+        fail control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The partition caught 29 of 30 mutants and 16 of 20 control mutants, and
+passed. The top caught 29 of 30 but only 12 of 20 control mutants against
+the bar of 14 (1.4's release run drew 13), so release 1.5 does not claim
+the release bars. Its eight control survivors are the eight sites and kinds
+of release 1.3's traced survivors: ``phase_1`` stuck or inverted in the
+buffer's read tag, write index and read entry (``tcs_buffer.sv`` line 45)
+and in the link input's bunch (``tcs_link_input.sv`` line 78),
+``crossing_start`` stuck at 1 in the partition's load start and
+``datapath_enable`` stuck at 0 in its gate enable (``tcs_partition.sv``
+lines 83 and 82), and a reset stuck in the pair merge's list gate enable and
+the buffer's write gate enable (``tcs_pair.sv`` line 127, ``tcs_buffer.sv``
+line 77). ``make check-survivors``, which builds each of them as a mutant of
+its own and runs it through the locked bench's 12 runs at 6.25 ns, passed in
+the release run: none shows at a port. The bench is locked, so no test can
+be added to it.
+
 Release 1.4 from its own commit
 -------------------------------
 
