@@ -7,9 +7,10 @@ the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
 The outline, pin and supply strap figures are those of release 1.5's layouts,
-built at commit 61546fe. Figures measured in sign-off (power, IR drop, slack
-and the comparison of the views) come from the release run of release 1.4,
-on commit 3b83845, unless they name another release.
+built at commit 61546fe. Figures measured in sign-off or by the hand-off
+check (power, IR drop, slack, clock arrivals and the comparison of the views)
+come from the release run of release 1.5, on commit 458761c, unless they
+name another release.
 
 Release 1.5 is the compact derivative of release 1.4, for a chip that has
 less room for the block. It has 1.4's function, ports, clocks, modes and
@@ -118,25 +119,24 @@ own shift-mode views (``make partition_views`` writes them beside the
 functional ones), because with ``scan_mode`` high both resets reach every
 register directly and are timed like data inputs. The functional partition
 views bound the resets by their functional maximum delay and have no removal
-arcs. A top view built on them reads 2.90 ns too much recovery slack on
+arcs. A top view built on them reads 2.25 ns too much recovery slack on
 ``core_rst_n``, and the integration check fails on such a view.
 
 In functional mode ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are
 bounded inside the block by a maximum delay that leaves out clock latency,
-which a Liberty arc cannot express, so the views read 0.91 to 2.33 ns more
+which a Liberty arc cannot express, so the views read 0.77 to 2.46 ns more
 slack on them than the routed top. Take the routed top's figures for these
 three. An output's delay in the stand-alone SDC loses the common clock path
 credit that the block's own reference register gets, so the views read up
-to 0.15 ns less setup slack on the lane outputs and up to 0.29 ns less on
-``scan_out`` than the routed top, which errs on the safe side. The figures
-in this paragraph were measured on release 1.4.
+to 0.22 ns less setup slack on the lane outputs and up to 0.32 ns less on
+``scan_out`` than the routed top, which errs on the safe side.
 
 The shift-mode views are compared with the flat design, both under the
 stand-alone shift SDC: the routed netlists of both levels with the hand-off
 SPEF of the corner, the partition in all four instances. No timing view of
 either level is read there. A view slack may lie at most 0.25 ns (setup,
 slow) or 0.05 ns (hold, fast) above or below the flat one, the uncertainty
-that the SDC keeps on every port path. The release run of 1.4 compared them
+that the SDC keeps on every port path. The release run of 1.5 compared them
 as follows:
 
 .. list-table::
@@ -147,21 +147,25 @@ as follows:
      - Flat design
      - Largest difference (views less flat)
    * - Setup at slow, worst port
-     - 18.175 ns (``ring_out``, ``ring_rst_n``)
-     - 18.181 ns
-     - +0.102 ns (``ring_shift``), -0.051 ns (``scan_in``)
+     - 18.196 ns (``ring_out``, ``ring_rst_n``)
+     - 18.199 ns
+     - +0.082 ns (``core_rst_n``), -0.052 ns (``scan_in``)
    * - Hold at fast, worst port
-     - 0.070 ns (``lane_data``)
-     - 0.069 ns
-     - +0.036 ns (``scan_out``), -0.022 ns (``scan_in``)
+     - 0.007 ns (``lane_data``)
+     - -0.005 ns
+     - +0.045 ns (``scan_out``), -0.036 ns (``link_data``)
    * - ``core_rst_n``, recovery at slow and removal at fast
-     - 21.500 and 0.227 ns
-     - 21.480 and 0.229 ns
-     - +0.020 and -0.002 ns
+     - 22.081 and 0.142 ns
+     - 21.999 and 0.156 ns
+     - +0.082 and -0.013 ns
+
+The flat design's hold slack of -0.005 ns on ``lane_data`` includes the
+0.05 ns hold uncertainty of the SDC.
 
 ``ring_update`` is bound in shift mode only by the 40 ns maximum delay to the
-core clock, without clock latency, so the views read 2.33 ns more setup slack on it than the flat design (27.28 ns). Take the flat figure there. The shift-mode views have no typical
-corner.
+core clock, without clock latency, so the views read 2.46 ns more setup
+slack on it than the flat design (27.18 ns). Take the flat figure there. The
+shift-mode views have no typical corner.
 
 Outline and pins
 ----------------
@@ -292,25 +296,25 @@ the feed points comes on top.
      - Power
    * - ``tcs_top``, from the strap ends to the partition straps and the strip
      - 1.0%
-     - 0.220%
-     - 0.219%
-     - 91.96 mW
+     - 0.187%
+     - 0.199%
+     - 92.24 mW
    * - ``tcs_partition``, from its TopMetal1 straps to the cells and SRAMs
      - 2.0%
-     - 0.048%
-     - 0.075%
-     - 19.20 mW
+     - 0.073%
+     - 0.177%
+     - 19.36 mW
 
-The figures come from the release run of 1.4, on its own outline, at the
-typical corner, over the workload's full-load stretch, which at 160 MHz
-carries up to a third more crossings per second than the 25 ns crossing allows
-(``runs/power-1.4.rst``); ``runs/ir.rst`` gives the worst points of earlier
-releases. Added up, the levels drop at most 0.268% on VDD and 0.294% on VSS
-(0.218% and 0.233% in 1.3). The sign-off limits of releases 1.4 and 1.5 hold
-full-load power to 22.0 mW a partition and 109.7 mW for the block, SRAMs
-included, which are release 1.1's 18.9 and 94.0 mW scaled by 160/137; those of
-1.1 were a fifth of release 1.0's standard-cell power below its 21.96 and
-110.80 mW.
+The figures come from the release run of 1.5 at the typical corner, over
+the workload's full-load stretch, which at 160 MHz carries up to a third
+more crossings per second than the 25 ns crossing allows
+(``runs/power-1.5.rst``). ``runs/ir.rst`` gives the worst points of earlier
+releases. Added up, the levels drop at most 0.260% on VDD and 0.376% on VSS
+(0.268% and 0.294% in 1.4, 0.218% and 0.233% in 1.3). The sign-off limits
+of releases 1.4 and 1.5 hold full-load power to 22.0 mW a partition and
+109.7 mW for the block, SRAMs included, which are release 1.1's 18.9 and
+94.0 mW scaled by 160/137; those of 1.1 were a fifth of release 1.0's
+standard-cell power below its 21.96 and 110.80 mW.
 
 A flat DRC of release 1.0's block with the kit's deck reported 12,288
 ``metal1_pin_Offgrid`` markers inside the 12 SRAMs, and a flat DRC of the
@@ -342,10 +346,12 @@ Clocks
      - asynchronous to ``core_clk``
 
 Each clock has its own tree in every partition and in the top. Over the flat
-top at the slow corner, ``core_clk`` reaches its registers 2.14 to 2.66 ns after the port
-(release 1.4). Every port budget counts
-from the tree's arrival at a register near its mean, and the hand-off SDC
-writes that arrival into each delay as a number.
+top at the slow corner, ``core_clk`` reaches its registers 2.104 to 2.725 ns
+after the port. The SRAM clock pins are reached earlier, 1.790 to 2.019 ns
+after the port, because the macros have a short clock branch of their own,
+which gives the SRAM reads more time. Every port budget counts from the
+tree's arrival at a register near its mean, and the hand-off SDC writes that
+arrival into each delay as a number.
 
 ``crossing_strobe`` is high in the first cycle of every 25 ns crossing, so
 crossings last three or four core cycles. A strobe that comes fewer than
@@ -447,8 +453,9 @@ one ring update, and the links carry idle words while both clocks keep
 running. The lanes carry zeros with ``lane_strobe`` low from the first lane
 load after the update is taken, and the datapath clock gates close one
 crossing later. The limit is 15% of full-load power for the standard cells,
-clock trees included. Our own check measured 3.22% on the final netlists of release 1.4 with extracted parasitics, with all-zero
-link words in the idle window. An update that sets the enable again starts
+clock trees included. Our own check measured 3.01% on the final netlists of
+release 1.5 with extracted parasitics, with all-zero link words in the idle
+window. An update that sets the enable again starts
 the datapath, and the first frame leaves nine crossings after the first
 crossing taken.
 
@@ -661,8 +668,9 @@ mask is new. For the chip it differs from 1.4 in these points:
 * The sign-off configurations are ``tcs_partition_compact`` and
   ``tcs_top_compact``. Their limits are 1.4's, except that the dies must
   stay within 685,000 um2 for the partition and 3,500,000 um2 for the
-  block. The power, IR drop, slack and idle figures on this page are still
-  those of 1.4's release run.
+  block. The power, IR drop, slack and idle figures on this page come from
+  1.5's release run. Full-load power is 19.36 mW a partition and 92.24 mW
+  for the block, against 1.4's 19.20 and 91.96 mW.
 
 The chip must therefore place the block anew and plan its routing to the
 pins and its TopMetal2 feed from the new abstract. Release 1.5 does not drop
