@@ -198,6 +198,29 @@ its own and runs it through the locked bench's 12 runs at 6.25 ns, passed in
 the release run: none shows at a port. The bench is locked, so no test can
 be added to it.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 7c6b614, started with ``env -i`` and a
+new home folder, so that only ``PATH`` and ``HOME`` were set, while the
+metal-only change trial's top sign-off ran beside it:
+
+::
+
+    === function took 750 s
+    === layout-partition took 18 s
+    === equivalence took 10 s
+    === signoff-early took 58 s
+    === floorplan-check took 5 s
+    === floorplan-check-selftest took 30 s
+    === scan-shift took 2 s
+    === own-checks took 95 s
+    12 passed, 0 failed
+
+It took 976 seconds in all. The function step runs the lock, design, bench,
+mutant and coverage checks of both compact configurations side by side; the
+lock check is not applicable in a clean clone.
+
 Release 1.4 from its own commit
 -------------------------------
 
