@@ -463,6 +463,26 @@ the macros.
      - 0
      - 0
      - 281,306, 327,274
+   * - `Release 1.5 <release-1.5.rst>`_, rebuilt on a new machine
+     - ffa241a
+     - both
+     - ``make signoff``, SIGNOFF PASS at both levels, record checks passed
+     - +0.440, +0.543
+     - 0
+     - +0.053, +0.070
+     - 0
+     - 0
+     - 280,383, 323,703
+   * - `Release 1.5 <release-1.5.rst>`_, metal-only change trial
+     - ffa241a, on the rebuilt layouts
+     - both
+     - metal-only change and its sign-off runs, SIGNOFF PASS at both levels
+     - +0.440, +0.543
+     - 0
+     - +0.053, +0.070
+     - 0
+     - 0
+     - 280,383, 323,703
 
 Other records:
 

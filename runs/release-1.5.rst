@@ -198,6 +198,80 @@ its own and runs it through the locked bench's 12 runs at 6.25 ns, passed in
 the release run: none shows at a port. The bench is locked, so no test can
 be added to it.
 
+Metal-only change trial
+-----------------------
+
+The trial change of each level (``tests/eco/LEVEL.eco``: three spare
+inverter pairs put into named nets, two on register paths and one on an
+output port) names nets of the 1.5 layouts beside complete clusters: in the
+partition ``_09419_`` (link input to router, cluster 00), ``_01875_`` (read
+register to selector, cluster 20) and the port net ``packed_cells[107]``
+(cluster 25); at the top ``_11996_`` (cutoff into the frame, cluster 01),
+``_03725_`` (partition 1's histogram into the west pair merge, cluster 26)
+and the port net ``lane_data[67]`` (cluster 32).
+
+First try. It ran with ``make metal-eco-trial`` on the working build, whose
+final DEF of both levels equalled the release build's byte for byte, after
+the release figures were committed. The partition's run gave SIGNOFF PASS
+(31 checks). The top's run passed 31 checks and failed its level check
+alone, since that check read a working partition sign-off in
+``build/signoff`` that had been run before the compact figures were recorded
+and so had failed its record check. The machine was replaced before the top
+was run again.
+
+Second try, which stands. On a new machine the build was made again from
+nothing with ``make signoff`` in the working checkout at ffa241a, whose
+layout inputs are 458761c's (only the register-group script and the tools
+list changed in between). Both sign-off runs passed, their record checks
+included, so every recorded figure came out as in the release run::
+
+    SIGNOFF PASS tcs_partition_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tcs_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make metal-eco-trial SIGNOFF_THREADS=8`` then ran on that build in 53
+minutes. At each level the stage used six spare inverters, changed no cell
+(0 added, removed, resized or moved, of 40,174 partition and 52,072 top
+cells compared) and routed the 12 touched nets on Metal2 and Metal3 with no
+other net moved aside, no router violation and no antenna net. The stage's
+own timing on the flow's extraction after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst data and clock transition (ns)
+   * - partition
+     - +0.348
+     - +0.067
+     - 0.591, 0.180
+   * - top
+     - +0.576
+     - +0.046
+     - 0.590, 0.200
+
+The stage's failing cases stopped it on a cell that is neither a spare nor
+in the logic, on an input left open and on a second driver of
+``_08111_``::
+
+    SIGNOFF PASS tcs_partition_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tcs_top_compact: 32 passed; not applicable: rebuilt, faults
+    metal-eco-selftest: PASS, the stage stopped on every bad change
+
+Both runs passed their frozen check (base layers, pins, outline, ports and
+logic against the base, 5 of 5 items), the lock and the record; the top's
+level check passed on the partition sign-off of the same build, and its DRC
+took 35 minutes of the run. Sign-off's setup and hold after the change were the
+base's: +0.440 and +0.053 ns in the partition, +0.543 and +0.070 ns at
+the top (the top's within 4 ps of the base).
+
+Two of the six nets stand farther from their cluster than the trial's aim
+of 30 um: ``packed_cells[107]``, whose last buffer is 31.8 um from cluster
+25, and ``lane_data[67]``, whose port buffer is 47.6 um from cluster 32,
+because port buffers sit at the pins and no lane port buffer lies within
+44 um of a cluster.
+
 CI
 --
 
@@ -220,6 +294,11 @@ metal-only change trial's top sign-off ran beside it:
 It took 976 seconds in all. The function step runs the lock, design, bench,
 mutant and coverage checks of both compact configurations side by side; the
 lock check is not applicable in a clean clone.
+
+On the new machine, the same command on a clean clone of ffa241a, with
+``env -i`` and a new home folder, beside the first layout stages of the
+rebuild (``make signoff``), passed 12 of 12 steps in 1,112 seconds: the
+function step took 813 s and the own checks 137 s.
 
 Release 1.4 from its own commit
 -------------------------------
