@@ -1749,6 +1749,31 @@ module tcs_tb;
     ring_shift_random(4);
     ring_update_pulse();
     wait_crossings(25);
+
+    // Off with the strobes stopped, the next strobe sampled at edge k after ring_update rose, on
+    // both sides of the edge that issues a load without a crossing (14 or 15), then on again. The
+    // lanes load zeros with lane_strobe low at the edge after the first strobe of the off stretch.
+    begin
+      int sweep_lanes [] = new[18];
+      bit sweep_enable [] = new[18];
+      foreach (sweep_lanes[i]) begin
+        sweep_lanes[i] = rng.range(2, 7);
+        sweep_enable[i] = i % 2;
+      end
+      ring_load(plan_vector(sweep_lanes, sweep_enable));
+      for (int edge_number = 10; edge_number <= 18; edge_number++) begin
+        park_strobes();
+        ring_wait();
+        ring_update_raise(0, (edge_number % 3 == 0) ? 12.0 : 0.0);
+        release_edge = edge_number;
+        ring_update_end();
+        ring_shift_random(4, 1);
+        wait_crossings(12);
+        ring_update_pulse();
+        ring_shift_random(4, 1);
+        wait_crossings(14);
+      end
+    end
     drain();
   endtask
 
