@@ -404,9 +404,11 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain at every level,
-so the chip needs no reset synchronizer for them. While either is asserted,
-no port takes a transfer: link words, strobes and ring shifts are ignored and
-the lanes stay at zero. Either reset can be applied alone.
+so the chip needs no reset synchronizer for them. While ``core_rst_n`` is
+low, and at the first two ``core_clk`` edges after it rises, strobes,
+``counter_reset`` and link words are ignored and the lanes stay at zero. While
+``ring_rst_n`` is low, and at the first two ``ring_clk`` edges after it rises,
+ring shifts are ignored. Either reset can be applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -418,16 +420,20 @@ the lanes stay at zero. Either reset can be applied alone.
      - every core-clock register to its reset value, held configuration
        included, so the datapath is off, the lanes carry zeros and the
        crossing number and index are 0. The ring keeps its shift stages
-     - a strobe at the first edge after release is accepted as crossing 0.
-       One ``ring_update`` restores the configuration from the ring
+     - a strobe sampled at the third ``core_clk`` edge after ``core_rst_n``
+       rises is accepted as crossing 0. One ``ring_update`` restores the
+       configuration from the ring
    * - ``ring_rst_n``
      - every ring stage cleared and ``ring_out`` low. The datapath runs on
        with its configuration. A load under way is dropped or completed,
        never mixed
-     - a shift at the first ``ring_clk`` edge after release is taken
+     - a shift at the third ``ring_clk`` edge after ``ring_rst_n`` rises is
+       taken
 
-``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles (150 ns),
-and ``ring_update`` must not be asserted while it is low.
+``ring_rst_n`` must stay low for at least three ``ring_clk`` cycles (150 ns).
+``ring_update`` must not rise while either reset is low, before the third
+``core_clk`` edge after ``core_rst_n`` rises, or before the third ``ring_clk``
+edge after ``ring_rst_n`` rises. An update raised earlier may be lost.
 
 Configuration load
 ------------------
@@ -442,7 +448,8 @@ with seven lanes, for example, stages 963 to 961 hold 7 and stage 960 holds 1.
 The load is done within 18 core cycles (112.5 ns at 160 MHz, 131 ns at 137 MHz) of ``ring_update`` rising at
 the port, whether strobes come or not. The controller must not shift in the
 four ``ring_clk`` cycles (200 ns) that follow the edge which raises
-``ring_update``. A shift inside that wait can leave partly shifted values in
+``ring_update``, so the first shift is sampled at the fourth ``ring_clk`` edge
+after it, or later. A shift inside that wait can leave partly shifted values in
 some units until the next update.
 
 Idle

@@ -355,7 +355,8 @@ reads the ring 15 core cycles after ``e``, so every load is done within 18 core
 cycles (112.5 ns at 160 MHz, 131 ns at 137 MHz) of the moment ``ring_update`` rises at the port, whether
 strobes come or not. With the 25 ns input budget added, the ring must not shift
 in the four ``ring_clk`` cycles (200 ns) that follow the edge which raises
-``ring_update``. A shift inside that wait can put partly shifted values into
+``ring_update``, so the first shift is sampled at the fourth ``ring_clk`` edge
+after it, or later. A shift inside that wait can put partly shifted values into
 some units. Their configuration is then undefined until the next update.
 
 All held configuration is zero after a core reset: the datapath is off, the
@@ -388,8 +389,8 @@ synchronizer in their own domain at every level.
 held configuration included. The datapath is off, the lanes carry zeros,
 ``lane_strobe`` is low and the crossing number and index are 0. The ring keeps
 its shift stages, and one ``ring_update`` restores the configuration. A strobe
-at the first edge after the core reset synchronizer releases is accepted as
-crossing 0.
+sampled at the third ``core_clk`` edge after ``core_rst_n`` rises is accepted
+as crossing 0.
 
 ``ring_rst_n`` alone clears every ring stage and holds ``ring_out`` low. The
 held configuration and the datapath run on. It must stay low for at least three
@@ -400,12 +401,17 @@ issues it, that is the edge after the strobe of crossing M is sampled, or
 to the end on the values that the ring held before the reset, and the stages
 are cleared once it is done, at most 16 core cycles after ``e``. A reset that
 lands within three core cycles before the issuing edge may go either way, and
-a bench must accept both, but never a mixture. A ``ring_update`` must not be
-asserted while ``ring_rst_n`` is low. A shift at the first ``ring_clk`` edge
-after the ring reset synchronizer releases is taken.
+a bench must accept both, but never a mixture. A shift at the third
+``ring_clk`` edge after ``ring_rst_n`` rises is taken.
 
-While either reset is asserted, no port takes a transfer: link words, strobes
-and ring shifts are ignored and the lanes stay at zero.
+While ``core_rst_n`` is low, and at the first two ``core_clk`` edges after it
+rises, strobes, ``counter_reset`` and link words are ignored and the lanes stay
+at zero. While ``ring_rst_n`` is low, and at the first two ``ring_clk`` edges
+after it rises, ring shifts are ignored.
+
+``ring_update`` must not rise while either reset is low, before the third
+``core_clk`` edge after ``core_rst_n`` rises, or before the third ``ring_clk``
+edge after ``ring_rst_n`` rises. An update raised earlier may be lost.
 
 Where requests meet
 -------------------
@@ -437,9 +443,10 @@ Where requests meet
    * - Ring reset alone
      - Ring stages cleared and ``ring_out`` low. The datapath runs on with its
        configuration.
-   * - Strobe in the first cycle after the core reset ends
+   * - Strobe sampled at the third ``core_clk`` edge after ``core_rst_n``
+       rises
      - Accepted as crossing 0.
-   * - Ring shift in the first cycle after the ring reset ends
+   * - Ring shift at the third ``ring_clk`` edge after ``ring_rst_n`` rises
      - Taken.
    * - Enable and disable
      - As under Datapath enable.

@@ -166,7 +166,8 @@ Partition ports
    * - ``hist_bunch``, ``hist_vote_fail``
      - out
      - 4, 1
-     - the partition's bunch-counter vote
+     - the partition's bunch-counter vote of the crossing, loaded with
+       ``hist_bins`` at ``t(N) + 5``
    * - ``packed_cells``
      - out
      - 168
