@@ -161,7 +161,12 @@ module tcs_frame (
 
   // Frame register
   // frame_lanes marks the lanes that carry this frame. Lane 0 is on for
-  // every taken frame, so its bit also raises lane_strobe.
+  // every taken frame, so its bit also raises lane_strobe. It clears one
+  // edge after the held enable falls, so the lane load reads it through the
+  // held enable itself: a load without a crossing clears the enable at the
+  // edge that may sample the next strobe, and the lane load after that
+  // strobe must already carry zeros with lane_strobe low.
+  logic [6:0] lanes_on;
   logic frame_clk;
   logic lane_clk;
 
@@ -201,6 +206,8 @@ module tcs_frame (
     end
   end
 
+  assign lanes_on = frame_lanes & {7{held_enable}};
+
   // Lanes
   // The lane register's gate is open during the core reset like every
   // other, or it would keep its power-up value until the first frame.
@@ -216,7 +223,7 @@ module tcs_frame (
       lane_data <= '0;
     end else begin
       for (int j = 0; j < 7; j++) begin
-        lane_data[32*j +: 32] <= frame_lanes[j] ? frame[223 - 32*j -: 32] : 32'd0;
+        lane_data[32*j +: 32] <= lanes_on[j] ? frame[223 - 32*j -: 32] : 32'd0;
       end
     end
   end
@@ -225,7 +232,7 @@ module tcs_frame (
     if (!rst_n) begin
       lane_strobe <= 1'b0;
     end else begin
-      lane_strobe <= strobe_accepted && frame_lanes[0];
+      lane_strobe <= strobe_accepted && lanes_on[0];
     end
   end
 
