@@ -97,12 +97,15 @@ $(eval $(call content_stamp,build/equivalence/tcs_partition/inputs.sum,$(EQUIV_N
 $(EQUIV_NETLIST_tcs_partition): build/tcs_partition/place/place.odb
 
 # Reference of the function
-# Release 1.4 keeps release 1.3's function, which is release 1.2's RTL with
-# 1.3's wrap patch. The reference is built from those two commits, must equal
-# rtl/ file for file, and the partition's final netlist is proven against it.
-# The top's netlist is proven against rtl/ by the sign-off command.
+# Releases 1.4 and 1.5 keep release 1.3's function, which is release 1.2's
+# RTL with 1.3's wrap patch. Main adds one change to it, the lane load through
+# the held enable, which is the RTL diff of 246f769. The reference is built
+# from those commits, must equal rtl/ file for file, and the partition's final
+# netlist is proven against it. The top's netlist is proven against rtl/ by
+# the sign-off command.
 REFERENCE_RTL := 58083d3
 REFERENCE_PATCH := d0a922c:eco/crossing_wrap.patch
+REFERENCE_CHANGE := 246f769
 REFERENCE := build/reference
 REFERENCE_CANDIDATE ?= rtl
 .PHONY: check-reference check-reference-selftest
@@ -111,10 +114,11 @@ check-reference: build/tcs_partition/final/final.v
 	mkdir -p $(REFERENCE)/tree
 	git archive $(REFERENCE_RTL) rtl | tar -x -C $(REFERENCE)/tree
 	git show $(REFERENCE_PATCH) | patch --no-backup-if-mismatch -p1 -d $(REFERENCE)/tree
+	git diff $(REFERENCE_CHANGE)~1 $(REFERENCE_CHANGE) -- rtl | patch --no-backup-if-mismatch -p1 -d $(REFERENCE)/tree
 	diff -r $(REFERENCE)/tree/rtl $(REFERENCE_CANDIDATE) || { echo "check-reference: FAIL, $(REFERENCE_CANDIDATE) differs from the reference"; exit 1; }
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh tcs_partition build/tcs_partition/final/final.v $(REFERENCE)/equivalence $(TOOL_THREADS) \
 	  $(addprefix $(REFERENCE)/tree/,$(rtl_tcs_partition))
-	@echo "check-reference: PASS, rtl/ equals $(REFERENCE_RTL)'s RTL with $(REFERENCE_PATCH), and the partition's final netlist is equal to it"
+	@echo "check-reference: PASS, rtl/ equals $(REFERENCE_RTL)'s RTL with $(REFERENCE_PATCH) and $(REFERENCE_CHANGE)'s RTL change, and the partition's final netlist is equal to it"
 
 # The comparison must fail on a copy of rtl/ with one case applied.
 REFERENCE_CASE := tests/cases/lane_strobe_no_reset.patch
