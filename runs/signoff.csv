@@ -124,19 +124,19 @@ tcs_top_compact,bench_idle_start_ns,48829
 tcs_top_compact,bench_latency_max_crossings,9
 tcs_top_compact,bench_latency_min_crossings,9
 tcs_top_compact,bench_throughput,64
-tcs_top_compact,cell_area_um2,323703
+tcs_top_compact,cell_area_um2,325008
 tcs_top_compact,core_area_um2,3.43286e+06
 tcs_top_compact,die_area_um2,3.45508e+06
 tcs_top_compact,excepted_endpoints,72
 tcs_top_compact,exceptions,12
-tcs_top_compact,hold_slack_ns,0.070073
+tcs_top_compact,hold_slack_ns,0.106202
 tcs_top_compact,max_delays_ns,50.75
 tcs_top_compact,period_ns,6.25
-tcs_top_compact,power_mw,92.2354
-tcs_top_compact,setup_slack_ns,0.542888
-tcs_top_compact,synth_cells,13030
+tcs_top_compact,power_mw,92.3035
+tcs_top_compact,setup_slack_ns,0.812425
+tcs_top_compact,synth_cells,13065
 tcs_top_compact,timed_endpoints,14688
-tcs_top_compact,wire_length_um,1.94967e+06
+tcs_top_compact,wire_length_um,1.97171e+06
 tcs_top_wrap,bench_busy_end_ns,73644
 tcs_top_wrap,bench_busy_start_ns,51479
 tcs_top_wrap,bench_cycles,10090
