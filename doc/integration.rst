@@ -6,11 +6,13 @@ holds four placed instances of the hardened partition ``tcs_partition`` and
 the top's own logic, with three SRAM macros in each partition. This page says
 what the chip around the block must provide and what it can rely on. The
 ports and their behaviour cycle by cycle are given in the Interface document.
-The outline, pin and supply strap figures are those of release 1.5's layouts,
-built at commit 61546fe. Figures measured in sign-off or by the hand-off
-check (power, IR drop, slack, clock arrivals and the comparison of the views)
-come from the release run of release 1.5, on commit 458761c, unless they
-name another release.
+Main, which ``make signoff`` builds, is release 1.5 with one change of the
+top's RTL (see Lane-load change below). Its outline, pins, supply straps and
+partition layout are 1.5's, so the outline, pin and strap figures are those
+of release 1.5's layouts, built at commit 61546fe. Figures measured in
+sign-off or by the hand-off check (power, IR drop, slack, clock arrivals and
+the comparison of the views) come from main's run of ``make signoff`` on a
+clean clone of commit 9f2eee4, unless they name a release.
 
 Release 1.5 is the compact derivative of release 1.4, for a chip that has
 less room for the block. It has 1.4's function, ports, clocks, modes and
@@ -124,11 +126,11 @@ arcs. A top view built on them reads 2.25 ns too much recovery slack on
 
 In functional mode ``core_rst_n``, ``ring_rst_n`` and ``ring_update`` are
 bounded inside the block by a maximum delay that leaves out clock latency,
-which a Liberty arc cannot express, so the views read 0.77 to 2.46 ns more
+which a Liberty arc cannot express, so the views read 0.80 to 2.53 ns more
 slack on them than the routed top. Take the routed top's figures for these
 three. An output's delay in the stand-alone SDC loses the common clock path
 credit that the block's own reference register gets, so the views read up
-to 0.22 ns less setup slack on the lane outputs and up to 0.32 ns less on
+to 0.31 ns less setup slack on the lane outputs and up to 0.19 ns less on
 ``scan_out`` than the routed top, which errs on the safe side.
 
 The shift-mode views are compared with the flat design, both under the
@@ -136,8 +138,8 @@ stand-alone shift SDC: the routed netlists of both levels with the hand-off
 SPEF of the corner, the partition in all four instances. No timing view of
 either level is read there. A view slack may lie at most 0.25 ns (setup,
 slow) or 0.05 ns (hold, fast) above or below the flat one, the uncertainty
-that the SDC keeps on every port path. The release run of 1.5 compared them
-as follows:
+that the SDC keeps on every port path. Main's run compared them as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -147,24 +149,24 @@ as follows:
      - Flat design
      - Largest difference (views less flat)
    * - Setup at slow, worst port
-     - 18.196 ns (``ring_out``, ``ring_rst_n``)
-     - 18.199 ns
-     - +0.082 ns (``core_rst_n``), -0.052 ns (``scan_in``)
+     - 18.058 ns (``ring_out``, ``ring_rst_n``)
+     - 18.059 ns
+     - +0.067 ns (``scan_out``), -0.043 ns (``scan_in``)
    * - Hold at fast, worst port
-     - 0.007 ns (``lane_data``)
-     - -0.005 ns
-     - +0.045 ns (``scan_out``), -0.036 ns (``link_data``)
+     - 0.026 ns (``lane_data``)
+     - 0.025 ns
+     - +0.037 ns (``scan_out``), -0.026 ns (``link_data``)
    * - ``core_rst_n``, recovery at slow and removal at fast
-     - 22.081 and 0.142 ns
-     - 21.999 and 0.156 ns
-     - +0.082 and -0.013 ns
+     - 21.576 and 0.179 ns
+     - 21.516 and 0.180 ns
+     - +0.060 and -0.000 ns
 
-The flat design's hold slack of -0.005 ns on ``lane_data`` includes the
-0.05 ns hold uncertainty of the SDC.
+The flat design's hold slack of 0.025 ns on ``lane_data`` includes the
+0.05 ns hold uncertainty of the SDC (-0.005 ns in 1.5's release run).
 
 ``ring_update`` is bound in shift mode only by the 40 ns maximum delay to the
-core clock, without clock latency, so the views read 2.46 ns more setup
-slack on it than the flat design (27.18 ns). Take the flat figure there. The
+core clock, without clock latency, so the views read 2.53 ns more setup
+slack on it than the flat design (27.29 ns). Take the flat figure there. The
 shift-mode views have no typical corner.
 
 Outline and pins
@@ -296,22 +298,23 @@ the feed points comes on top.
      - Power
    * - ``tcs_top``, from the strap ends to the partition straps and the strip
      - 1.0%
-     - 0.187%
-     - 0.199%
-     - 92.24 mW
+     - 0.202%
+     - 0.207%
+     - 92.30 mW
    * - ``tcs_partition``, from its TopMetal1 straps to the cells and SRAMs
      - 2.0%
      - 0.073%
      - 0.177%
      - 19.36 mW
 
-The figures come from the release run of 1.5 at the typical corner, over
+The figures come from main's sign-off run at the typical corner, over
 the workload's full-load stretch, which at 160 MHz carries up to a third
 more crossings per second than the 25 ns crossing allows
 (``runs/power-1.5.rst``). ``runs/ir.rst`` gives the worst points of earlier
-releases. Added up, the levels drop at most 0.260% on VDD and 0.376% on VSS
-(0.268% and 0.294% in 1.4, 0.218% and 0.233% in 1.3). The sign-off limits
-of releases 1.4 and 1.5 hold full-load power to 22.0 mW a partition and
+releases. Added up, the levels drop at most 0.275% on VDD and 0.384% on VSS
+(0.260% and 0.376% in 1.5, 0.268% and 0.294% in 1.4, 0.218% and 0.233% in
+1.3). The sign-off limits
+of releases 1.4 and 1.5, and of main, hold full-load power to 22.0 mW a partition and
 109.7 mW for the block, SRAMs included, which are release 1.1's 18.9 and
 94.0 mW scaled by 160/137; those of 1.1 were a fifth of release 1.0's
 standard-cell power below its 21.96 and 110.80 mW.
@@ -346,8 +349,8 @@ Clocks
      - asynchronous to ``core_clk``
 
 Each clock has its own tree in every partition and in the top. Over the flat
-top at the slow corner, ``core_clk`` reaches its registers 2.104 to 2.725 ns
-after the port. The SRAM clock pins are reached earlier, 1.790 to 2.019 ns
+top at the slow corner, ``core_clk`` reaches its registers 2.005 to 2.771 ns
+after the port. The SRAM clock pins are reached earlier, 1.687 to 2.080 ns
 after the port, because the macros have a short clock branch of their own,
 which gives the SRAM reads more time. Every port budget counts from the
 tree's arrival at a register near its mean, and the hand-off SDC writes that
@@ -460,8 +463,8 @@ one ring update, and the links carry idle words while both clocks keep
 running. The lanes carry zeros with ``lane_strobe`` low from the first lane
 load after the update is taken, and the datapath clock gates close one
 crossing later. The limit is 15% of full-load power for the standard cells,
-clock trees included. Our own check measured 3.01% on the final netlists of
-release 1.5 with extracted parasitics, with all-zero link words in the idle
+clock trees included. Our own check measured 2.96% on main's final
+netlists with extracted parasitics (3.01% on 1.5's), with all-zero link words in the idle
 window. An update that sets the enable again starts
 the datapath, and the first frame leaves nine crossings after the first
 crossing taken.
@@ -648,6 +651,35 @@ runs the level's sign-off with a frozen check against the base
 the same spare plan at both levels, with no spare used. In 1.5 the spare
 regions follow the compact outline.
 
+Lane-load change
+----------------
+
+Main changes the top's RTL once against release 1.5. In 1.5, an update that
+clears the datapath enable and is loaded without a crossing (no strobe
+sampled from ``e + 4`` to ``e + 11``) could meet a strobe sampled at
+``e + 12``: the lanes then loaded the frame of nine crossings back with
+``lane_strobe`` high, and ``lane_strobe`` stayed high in every cycle of the
+idle period, until an update set the enable again. A receiver would take
+that stale frame as a new one in every cycle. Main sends zeros with
+``lane_strobe`` low from the first lane load after such an update, as the
+Interface, Datapath enable, says. A controller that idles a 1.5 block avoids the
+case by keeping the strobes running, three or four cycles apart, across the
+update, so that the load goes out with a crossing.
+
+For the chip, main is a drop-in for 1.5:
+
+* The partition's layout, GDS, LEF and timing views are 1.5's, byte for
+  byte in the final DEF.
+* The top keeps 1.5's die area, every pin and its place, the TopMetal2
+  straps and feed points, and the partitions' places. Its own cells are
+  placed and routed anew, so the top's masks above the partitions differ
+  from 1.5's.
+* Ports, clocks, modes, budgets and the hand-off set's contents are those
+  of 1.5. The functional SDC and the views are written again from the new
+  layout, and the integration check passed on them.
+* Full-load power is 92.30 mW for the block (1.5: 92.24 mW), and the
+  partition's 19.36 mW is unchanged.
+
 Release 1.5 derivative
 ----------------------
 
@@ -675,9 +707,8 @@ mask is new. For the chip it differs from 1.4 in these points:
 * The sign-off configurations are ``tcs_partition_compact`` and
   ``tcs_top_compact``. Their limits are 1.4's, except that the dies must
   stay within 685,000 um2 for the partition and 3,500,000 um2 for the
-  block. The power, IR drop, slack and idle figures on this page come from
-  1.5's release run. Full-load power is 19.36 mW a partition and 92.24 mW
-  for the block, against 1.4's 19.20 and 91.96 mW.
+  block. In 1.5's release run full-load power was 19.36 mW a partition and
+  92.24 mW for the block, against 1.4's 19.20 and 91.96 mW.
 
 The chip must therefore place the block anew and plan its routing to the
 pins and its TopMetal2 feed from the new abstract. Release 1.5 does not drop

@@ -447,7 +447,11 @@ The frame unit merges the two pair lists into 14 cells with 6-bit addresses,
 and builds the header from the header table, which holds each crossing's
 number, short flag, lane count, cutoff and vote at the index modulo 8. The cell
 count is the sum of the packed counts, and the buffer error bit is the OR of
-the four ``packed_error`` bits.
+the four ``packed_error`` bits. The frame's lane mask follows the held enable
+one edge late, so the lane register and ``lane_strobe`` read it through the
+held enable itself: no lane load after the enable falls carries a frame or a
+strobe, also when a load without a crossing clears the enable at the edge
+that samples the next strobe.
 
 Clocks and gating
 -----------------

@@ -2,9 +2,11 @@ Runs
 ====
 
 The RTL was frozen at commit 1633092. The change at 589e213 came from the
-second review's failing cases and is recorded under Review cases, and the
+second review's failing cases and is recorded under Review cases, the
 clock gates of release 1.1 at fe08c5f from the power goal of 1.1, recorded
-under Register groups and Power 1.1. One line per run that decided something. Timing is at the slow corner
+under Register groups and Power 1.1, and the lane load through the held
+enable at 246f769 from the locked bench's enable run, recorded under
+Lane-load change. One line per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) in functional mode, with the SDC's uncertainty and 5% derates,
 ideal clocks and placement parasitics until a clock tree exists. Hold before
 the clock tree is for information only. Areas are standard-cell area without
@@ -483,6 +485,26 @@ the macros.
      - 0
      - 0
      - 280,383, 323,703
+   * - `Lane-load change <lane-load.rst>`_
+     - 9f2eee4, clean clone
+     - both
+     - ``make signoff``, SIGNOFF PASS at both levels, record checks passed
+     - +0.440, +0.812
+     - 0
+     - +0.053, +0.106
+     - 0
+     - 0
+     - 280,383, 325,008
+   * - `Lane-load change <lane-load.rst>`_
+     - 9f2eee4, clean clone
+     - both
+     - ``make signoff-release``, SIGNOFF PASS at both levels
+     - +0.440, +0.812
+     - 0
+     - +0.053, +0.106
+     - 0
+     - 0
+     - 280,383, 325,008
 
 Other records:
 
@@ -528,3 +550,6 @@ Other records:
   and global route with and without the blockage, the macros' own clock
   branches, the release run, release 1.4 rebuilt from its commit, and the
   power by register group beside 1.4's and at the real crossing rate.
+* `Lane-load change <lane-load.rst>`_: the enable run that failed on 1.5's
+  RTL, the change, its sign-off and release runs, and the layout against
+  1.5's.

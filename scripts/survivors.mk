@@ -1,5 +1,5 @@
-# Control survivors of the top's release run of the sign-off command, each
-# built as a mutant of its own (tests/cases/survivor_*.patch, in every
+# Control survivors of the top's release run of the sign-off command in
+# release 1.5 (main's five are among them), each built as a mutant of its own (tests/cases/survivor_*.patch, in every
 # instance) and run against every run of the locked bench at the ports, at
 # the period of design.json. The check fails if a run catches one, since the
 # record says no port shows it.
