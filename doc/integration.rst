@@ -654,22 +654,21 @@ regions follow the compact outline.
 Lane-load change
 ----------------
 
-Main changes the top's RTL once against release 1.5. In 1.5, an update that
-clears the datapath enable and is loaded without a crossing (no strobe
-sampled from ``e + 4`` to ``e + 11``) could meet a strobe sampled at
-``e + 12``: the lanes then loaded the frame of nine crossings back with
-``lane_strobe`` high, and ``lane_strobe`` stayed high in every cycle of the
-idle period, until an update set the enable again. A receiver would take
-that stale frame as a new one in every cycle. Main sends zeros with
-``lane_strobe`` low from the first lane load after such an update, as the
-Interface, Datapath enable, says. A controller that idles a 1.5 block avoids the
-case by keeping the strobes running, three or four cycles apart, across the
-update, so that the load goes out with a crossing.
+Main changes the top's RTL once against release 1.5. After an update that
+clears the datapath enable and is loaded without a crossing, the lanes carry
+zeros with ``lane_strobe`` low from the next lane load, whatever the offset
+of the next strobe, as the Interface, Datapath enable, says. Release 1.5
+does not when that strobe is sampled at ``e + 12``: it sends a stale frame
+with ``lane_strobe`` high in every cycle until the next enable. A controller
+that idles a 1.5 block avoids the case by keeping the strobes running, three
+or four cycles apart, across the update, so that the load goes out with a
+crossing.
 
 For the chip, main is a drop-in for 1.5:
 
-* The partition's layout, GDS, LEF and timing views are 1.5's, byte for
-  byte in the final DEF.
+* The partition is 1.5's: its final DEF, netlist, SPEF, LEF and timing
+  views are equal to 1.5's byte for byte, and its GDS differs only in the
+  file's dates (KLayout's layout comparison finds no difference).
 * The top keeps 1.5's die area, every pin and its place, the TopMetal2
   straps and feed points, and the partitions' places. Its own cells are
   placed and routed anew, so the top's masks above the partitions differ

@@ -153,8 +153,10 @@ The layout against 1.5's
 ------------------------
 
 ``make eco-base ECO_BASE_COMMIT=458761c`` built 1.5's layouts of both
-levels in a worktree of their own. The partition's final DEF there equals
-the one of main byte for byte. The top's die area and its whole ``PINS``
+levels in a worktree of their own. The partition's final DEF, netlist and
+SPEF there equal main's byte for byte, as do its LEF and its five timing
+views; its GDS differs only in the file's dates, and KLayout's layout
+comparison (``LayoutDiff``) finds no difference. The top's die area and its whole ``PINS``
 section (791 pins, the ``VDD`` and ``VSS`` straps included) are equal too,
 and the four partitions stand at the same places and orientations, so the
 block drops in where 1.5 sits. The top's own cells are placed and routed
