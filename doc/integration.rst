@@ -646,8 +646,9 @@ instances, since the block holds one partition layout. ``make metal-eco``
 builds such a change from a routed base and a change file that names the
 spares and the connections to cut and make, and ``make metal-eco-signoff``
 runs the level's sign-off with a frozen check against the base
-(``runs/release-1.2.rst`` records the trial at both levels on 1.2, and
-``runs/release-1.4.rst`` on the 1.4 layouts). Releases 1.4 and 1.5 carry
+(``runs/release-1.2.rst`` records the trial at both levels on 1.2,
+``runs/release-1.4.rst`` on the 1.4 layouts, and ``runs/lane-load.rst`` on
+main's). Releases 1.4 and 1.5 carry
 the same spare plan at both levels, with no spare used. In 1.5 the spare
 regions follow the compact outline.
 

@@ -505,6 +505,16 @@ the macros.
      - 0
      - 0
      - 280,383, 325,008
+   * - `Lane-load change <lane-load.rst>`_, metal-only change trial
+     - 3f7ac73, on the working build
+     - both
+     - metal-only change and its sign-off runs, SIGNOFF PASS at both levels
+     - +0.440, +0.812
+     - 0
+     - +0.053, +0.106
+     - 0
+     - 0
+     - 280,383, 325,008
 
 Other records:
 
@@ -551,5 +561,5 @@ Other records:
   branches, the release run, release 1.4 rebuilt from its commit, and the
   power by register group beside 1.4's and at the real crossing rate.
 * `Lane-load change <lane-load.rst>`_: the enable run that failed on 1.5's
-  RTL, the change, its sign-off and release runs, and the layout against
-  1.5's.
+  RTL, the change, its sign-off and release runs, the layout against
+  1.5's, and the metal-only change trial on main's top.

@@ -221,3 +221,33 @@ enable (``tcs_partition.sv`` lines 83 and 82), and a reset stuck in the
 buffer's write gate enable (``tcs_buffer.sv`` line 77). All five are among
 the eight cases of ``make check-survivors``, which passed in the clean-clone
 run on the new bench: none shows at a port.
+
+Metal-only change trial
+-----------------------
+
+The top's trial change names nets of main's routed top (3f7ac73), since
+1.5's are gone: ``_11928_`` into ``u_frame.entry_number[32]`` beside
+cluster 01 (8.6 um, the strip's lower row), ``net8273`` from a partition's
+histogram into ``u_pair_east.pair_hist[114]`` beside cluster 40 (11.0 um,
+upper row), and the output port net ``lane_data[136]``, whose driver is
+37.8 um from cluster 33, the nearest of any lane port's driver to a
+cluster. The partition's trial change is 1.5's, on the same partition
+layout.
+
+``make metal-eco-trial SIGNOFF_THREADS=8`` on the working build (the same
+final DEFs as the clean clone's) took 20 minutes and exited 0::
+
+    SIGNOFF PASS tcs_partition_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tcs_top_compact: 32 passed; not applicable: rebuilt, faults
+    metal-eco-selftest: PASS, the stage stopped on every bad change
+
+At each level the stage used six spare inverters and changed no cell (0
+added, removed, resized or moved, of 40,174 partition and 52,053 top cells
+compared), with no router violation and no antenna net. It routed the 12
+touched nets on Metal2 and Metal3; at the top it moved two other nets aside
+(``net6658`` and ``spare_c33_tie_4_lo``), in the partition none. Both
+frozen checks passed (base layers, pins, outline, ports and logic, 0
+changes each). Sign-off's setup and hold after the change are the base's:
++0.440 and +0.053 ns in the partition, +0.812 and +0.106 ns at the top. The
+port net ``lane_data[136]`` grew from 18.4 to 62.9 um of wire, and its
+setup slack at slow on the flow's extraction went from 1.552 to 1.371 ns.
