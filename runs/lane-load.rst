@@ -251,3 +251,24 @@ changes each). Sign-off's setup and hold after the change are the base's:
 +0.440 and +0.053 ns in the partition, +0.812 and +0.106 ns at the top. The
 port net ``lane_data[136]`` grew from 18.4 to 62.9 um of wire, and its
 setup slack at slow on the flow's extraction went from 1.552 to 1.371 ns.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of 268a3f7, started with ``env -i`` and a
+new home folder, so that only ``PATH`` and ``HOME`` were set, with nothing
+else running, exited 0 at 00:00 UTC on 22 December 2026:
+
+::
+
+    === function took 419 s
+    === layout-partition took 8 s
+    === equivalence took 5 s
+    === signoff-early took 21 s
+    === floorplan-check took 2 s
+    === floorplan-check-selftest took 13 s
+    === scan-shift took 1 s
+    === own-checks took 37 s
+    12 passed, 0 failed
+
+It took 510 seconds in all. The commits after 268a3f7 change only records.
